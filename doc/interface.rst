@@ -1,0 +1,265 @@
+Foamflower-BPD interface
+========================
+
+This page gives what is seen at the ports and registers of ``bpd_cluster``
+and ``bpd_partition``. The decoding itself is in the specification
+(``doc/plan.rst``). Every bus is little-endian: bit 0 is the first bit of a
+field.
+
+Cluster ports
+-------------
+
+================================  ===  =====  ================================
+port                              dir  clock  function
+================================  ===  =====  ================================
+``core_clk``                      in          core clock, 941 ps
+``core_rst_n``                    in          core reset, active low, async
+``ring_clk``                      in          register ring clock, 10 ns
+``ring_rst_n``                    in          ring reset, active low, async
+``s_axis_syn_tdata[63:0]``        in   core   syndrome stream
+``s_axis_syn_tvalid``             in   core
+``s_axis_syn_tready``             out  core
+``s_axis_syn_tlast``              in   core   ninth beat of a packet
+``m_axis_cor_tdata[63:0]``        out  core   correction stream
+``m_axis_cor_tvalid``             out  core
+``m_axis_cor_tready``             in   core
+``m_axis_cor_tlast``              out  core   fourth beat of a packet
+``ring_in_data[7:0]``             in   ring   ring frames in
+``ring_in_valid``                 in   ring
+``ring_out_data[7:0]``            out  ring   ring frames out
+``ring_out_valid``                out  ring
+``scan_en``                       in          scan shift enable
+``scan_in[7:0]``                  in          chain inputs
+``scan_out[7:0]``                 out         chain outputs, 0 before scan
+================================  ===  =====  ================================
+
+Both streams follow AXI4-Stream: a beat transfers on a rising ``core_clk``
+edge where valid and ready are both high. Valid never waits for ready, and
+data are held while valid is high and ready low.
+
+Syndrome packet
+~~~~~~~~~~~~~~~
+
+A packet carries one measurement round for all eight partitions in nine
+beats (576 bits, beat b holding packet bits 64b+63 to 64b). Partition p's
+72 raw check outcomes are packet bits 72p+71 to 72p, with check (i, j) at
+bit 72p + 6i + j. ``tlast`` is high on the ninth beat only.
+
+The distributor frames on ``tlast``. After a core reset it drops every beat
+up to and including the first one with ``tlast``. A packet whose ``tlast``
+comes on another beat than the ninth is dropped whole, up to and including
+the next beat with ``tlast``, counted in DROPPED, and sets the sticky
+alignment-lost flag, which marks every later correction header until the
+next core reset. A core reset is the recovery from a lost alignment.
+
+Correction packet
+~~~~~~~~~~~~~~~~~
+
+A packet carries one partition's result for one window in four beats, with
+``tlast`` on the fourth. The merger forwards whole packets, taking the
+partitions in round-robin order from the one after the last served.
+
+Header beat:
+
+=======  ================================================================
+bits     field
+=======  ================================================================
+3:0      partition index (0 to 7; 15 in an abort beat)
+4        solved: at least one solution was found
+5        alignment lost since the last core reset
+6        abort beat
+7        0
+23:8     window number, from 0 after a core reset, wrapping at 65,536
+31:24    iterations used
+35:32    solutions found
+55:36    weight of the returned decision
+63:56    0
+=======  ================================================================
+
+Beats 1 to 3 carry frame update bits 63:0, 127:64 and 143:128 (beat 3's
+bits 63:16 are 0). Where no solution was found, the packet returns the last
+decision d(N) with the solved flag clear.
+
+After every core reset, the merger sends one abort beat before any result:
+a header with bit 6 set, partition index 15, the other fields 0, and
+``tlast`` high. A receiver discards everything it holds of a packet up to
+and including the abort beat, so a packet cut by the reset is never joined
+to the next one.
+
+Ring frames
+~~~~~~~~~~~
+
+The ring carries frames of eight bytes on ``ring_clk``. A frame starts on
+a rising ``ring_in_valid`` and its bytes come on consecutive cycles with
+valid high. The node forwards every byte to ``ring_out`` one cycle later.
+
+====  ==========================================================
+byte  field
+====  ==========================================================
+0     hop count: the node whose input sees 0 executes the frame
+1     command: bit 7 write, bit 6 fetch, bits 3:0 target
+2     register address (word index)
+3-6   data, byte 3 least significant
+7     status, written by the executing node
+====  ==========================================================
+
+The node decrements byte 0 as it forwards it, so the executing node sends
+255 on and no later node executes the frame. Targets 0 to 7 are the
+partitions' registers and target 8 the cluster's. For a frame that it
+executes, the node rewrites byte 7, and for a fetch also bytes 3 to 6:
+
+==========  ========================================================
+status      meaning
+==========  ========================================================
+0x01        access accepted (read or write)
+0x02        refused: the previous access has not completed
+0x03        refused: the core is in reset
+0x04        refused: unknown target
+0x10        fetch: the last access completed, data are its read data
+0x11        fetch: the last access is still in progress
+0x12        fetch: no access since the ring or core reset
+==========  ========================================================
+
+A read is thus two frames: the access, then a fetch. A write completes
+without a fetch, and a fetch after it returns status 0x10 with data 0. An
+access crosses into ``core_clk`` by a toggle handshake with held data and
+completes within 20 ``core_clk`` cycles plus two ``ring_clk`` cycles. The
+node frames on a rising valid: its previous-valid flop resets to 1, so a
+frame already in progress when the ring reset ends is forwarded as it is
+and not executed.
+
+Cluster registers (target 8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=======  ======  ====  ==============================================
+address  name    acc   function
+=======  ======  ====  ==============================================
+0        ID      R     0x42504401
+1        STATUS  R     bit 0 alignment lost; bits 15:8 partitions busy
+2        DROPPED R     syndrome packets dropped since core reset
+3        ROUNDS  R     syndrome packets delivered since core reset
+4        RESULTS R     correction packets sent since core reset
+=======  ======  ====  ==============================================
+
+A write to a read-only address is accepted and ignored. A read of an
+address not listed returns 0.
+
+Partition ports
+---------------
+
+================================  ===  ========================================
+port                              dir  function
+================================  ===  ========================================
+``core_clk``                      in   root-gated clock from the top
+``core_rst_n``                    in   synchronous reset, active low
+``code_type``                     in   0 for X checks, 1 for Z checks
+``syn_data[71:0]``                in   one raw round, check (i, j) at 6i + j
+``syn_valid``                     in
+``syn_ready``                     out
+``cor_data[63:0]``                out  correction packet beat
+``cor_valid``                     out
+``cor_ready``                     in
+``cor_last``                      out  fourth beat
+``reg_valid``                     in   one-cycle register request strobe
+``reg_write``                     in   1 for a write
+``reg_addr[5:0]``                 in   register word address
+``reg_wdata[31:0]``               in   write data
+``reg_ack``                       out  one-cycle acknowledge
+``reg_rdata[31:0]``               out  read data, valid with ``reg_ack``
+``clk_req``                       out  clock wanted at the next edge
+``scan_en``                       in   scan shift enable
+``scan_in[6:0]``                  in   chain inputs
+``scan_out[6:0]``                 out  chain outputs
+================================  ===  ========================================
+
+``syn_`` and ``cor_`` follow the valid/ready rules of the streams. The
+partition leaves header bits 6:0 at 0 except the solved flag. The merger
+writes the partition index and the alignment-lost flag.
+
+A register request is a one-cycle strobe of ``reg_valid``. The partition
+answers with a one-cycle ``reg_ack`` exactly two cycles after the edge that
+captured the strobe, with ``reg_rdata`` valid in that cycle (0 after a
+write). The top issues at most one request to a partition until its
+acknowledge.
+
+``clk_req`` is registered. It is high while a window runs or waits to
+start, while ``cor_valid`` or an acknowledge is outstanding, and in the
+cycle after a round or a register request is accepted, so a partition
+woken by a single edge never loses it.
+
+Loader and windows
+~~~~~~~~~~~~~~~~~~
+
+After a core reset, the partition takes the first round as raw round -1 and
+opens window 0 once rounds 0 to 5 are in. Window w+1 starts when window w
+has produced its result and rounds 3w+6 to 3w+8 are in. The loader buffers
+up to three rounds ahead; ``syn_ready`` is low while those three are held
+and the current window has not finished. A round accepted while a window
+runs never changes that window.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+=======  ============  ====  =========  =====================================
+address  name          acc   reset      function
+=======  ============  ====  =========  =====================================
+0        ID            R     0x42504450 fixed
+1        CONTROL       RW    1          bit 0 decode enable
+2        PRIOR         RW    0x00400040 bits 7:0 lambda_d, 23:16 lambda_m
+3        DECODE        RW    0x00000001 bits 2:0 OFFSET
+4        CAP           RW    28         bits 4:0 iteration cap N
+5        LEG_LENGTH    RW    8          bits 4:0
+6        SOLUTIONS     RW    1          bits 3:0
+7        STRENGTH      RW    0x00070408 bits 4:0 STRENGTH0, 12:8 BASE,
+                                        19:16 MASK
+8        SEED          RW    0x0000ACE1 bits 15:0
+16       WINDOWS       R     0          windows finished since reset
+17       LAST_ITER     R     0          iterations used by the last window
+18       LAST_CYCLES   R     0          last window, start to result ready
+19       ITER_CYCLES   R     0          last full iteration, first issue to
+                                        last posterior write, inclusive
+20       LAST_RESULT   R     0          bits 3:0 solutions, bit 4 solved,
+                                        bits 31:8 weight
+21       STATE         R     0          bit 0 window running, bits 3:2
+                                        rounds buffered
+=======  ============  ====  =========  =====================================
+
+Fields not listed read 0 and ignore writes. A read of an address not
+listed returns 0 and a write to it is ignored. While CONTROL bit 0 is 0 the
+partition accepts rounds but starts no window, and a window that runs
+finishes. Configuration registers are copied when a window starts.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+- A register write and a window start in the same cycle: the window takes
+  the value before the write.
+- Two ring accesses overlap only by refusal: the second gets status 0x02.
+- The candidate store's port: the result read at a window's end has
+  priority over nothing else in that cycle, since no decision is written
+  between windows.
+- The merger serves partitions in round-robin order; a partition's packets
+  leave in window order.
+
+Resets
+------
+
+================  ====================================================================
+reset             effect
+================  ====================================================================
+``core_rst_n``    clears the distributor, the spines, the merger, the partitions and
+                  the core side of the ring handshake. Packets in flight are lost;
+                  the merger then sends its abort beat; the distributor drops to the
+                  first ``tlast``. Ring accesses to core targets get status 0x03
+                  until the core is out of reset.
+``ring_rst_n``    clears the ring node and the ring side of the handshake, and, through
+                  its synchronized copy, the core side's handshake flops. A ring
+                  access in flight is dropped; the core registers keep their values.
+================  ====================================================================
+
+Both resets are asserted asynchronously and released through
+synchronizers. ``core_rst_n`` must stay low for at least three ``ring_clk``
+periods plus eight ``core_clk`` cycles; ``ring_rst_n`` for at least three
+``ring_clk`` periods. While the core is in reset, ``s_axis_syn_tready`` and
+``m_axis_cor_tvalid`` are low. While the ring is in reset,
+``ring_out_valid`` is low.
