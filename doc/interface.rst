@@ -205,7 +205,7 @@ address  name          acc   reset      function
 =======  ============  ====  =========  =====================================
 0        ID            R     0x42504450 fixed
 1        CONTROL       RW    1          bit 0 decode enable
-2        PRIOR         RW    0x00400040 bits 7:0 lambda_d, 23:16 lambda_m
+2        PRIOR         RW    0x00140014 bits 7:0 lambda_d, 23:16 lambda_m
 3        DECODE        RW    0x00000001 bits 2:0 OFFSET
 4        CAP           RW    28         bits 4:0 iteration cap N
 5        LEG_LENGTH    RW    8          bits 4:0

@@ -87,7 +87,10 @@ Priors
 Every data variable has the prior lambda_d and every measurement variable
 lambda_m, taken from the PRIOR register. A prior is a positive log-likelihood
 ratio, so the decision before any iteration is 0 everywhere. The detector
-bit signs the check.
+bit signs the check. The reset value of both priors is 20, below the message
+clip of 31, so that the single check of a round-5 or round -1 measurement
+variable can flip it in leg 0. With a prior above 31 such a variable flips
+only in a leg that gives it a large strength.
 
 Fixed point
 ~~~~~~~~~~~
@@ -174,7 +177,8 @@ leg l(u) = s(u-1), with s(0) = 0 and l(0) = 0. Then:
 - The test of d(u-1) ends before the completions of iteration u+1 begin.
   s(u+1) = s(u) + 1 when that test passed and counted and
   l(u-1) = s(u), or when leg s(u) has applied at LEG_LENGTH iterations'
-  completions. Otherwise s(u+1) = s(u).
+  completions (a leg's length counts the iterations u >= 1 whose
+  completions it applied). Otherwise s(u+1) = s(u).
 - A passing test counts as a solution only if its leg l(u) has not counted
   one yet. So each leg counts at most one solution, and the tests of d(u+1)
   and d(u+2) after a counted d(u) are discarded.
@@ -186,7 +190,8 @@ leg l(u) = s(u-1), with s(0) = 0 and l(0) = 0. Then:
 
 The window stops at the test that brings the count to SOLUTIONS, or after
 the test of d(N) in the read-only pass, where N is the CAP register. The
-iterations used are u for a stop at the test of d(u), and N at the cap.
+iterations used are u for a stop at the test of d(u) (0 where the all-zero
+decision satisfies), and N at the cap.
 The result is the best solution, or d(N) with the solved flag clear when no
 test counted. LEG_LENGTH, SOLUTIONS and CAP take 1 where 0 is written, and
 CAP takes 28 where more is written.
@@ -201,8 +206,9 @@ The build has six check lanes (``CHECK_LANES`` = 6). Check (r, i, j) runs in
 lane j at row n = 12r + i, so one iteration issues 72 rows back to back.
 A four-lane mapping (lane i mod 4, row 18r + 6(i mod 3) + j) was checked
 by the reference model's schedule check and fails the posterior loop: all
-18 right-block columns of a round complete in its last six rows, three a
-row, so the last write waits 12 cycles against 3. The four-lane build is
+18 columns of one block (the right block for X, the left for Z) complete
+in the round's last six rows, three a row, so the last write waits 12
+cycles against 3. The four-lane build is
 therefore not offered.
 
 Posterior banks
@@ -266,8 +272,10 @@ Write slots
 
 Each block has a write queue of three entries. A queued column holds B, the
 new-message sum and the old-message sum of its six variables. The queue
-writes one column a cycle, in completion order, to all three banks of its
-block at once, so every bank takes at most one write a cycle. With the
+writes one column a cycle, in completion order (the lower column first
+within a row), to all three banks of its block at once, so every bank takes
+at most one write a cycle. A column takes an entry from the end of AC
+until the cycle before its V1, so a column that does not wait takes none. With the
 completions of the table, a left-block column of type X waits at most 3
 cycles and a right-block column at most 2 (mirrored for Z). Measurement
 columns need no queue: exactly one completes a row.
@@ -292,17 +300,20 @@ V2       product, rounding, clip, next B to the bank's write port
 The bank samples its address at the end of IS and its write data at the end
 of V2, so the posterior loop, from a column's completing read to its write
 back, is 6 + wait cycles: at most 9 against the 10 allowed. An iteration
-issues 72 rows, and its last write lands at most 10 cycles later, so the
-cycles from an iteration's first issue to its last write are at most 82.
+issues 72 rows, and its last write lands at most 9 cycles after its last
+issue, so the cycles from an iteration's first issue to its last write are
+at most 81, counted inclusively, against 82.
 Iterations follow back to back; the earliest read of a copy in iteration
 t+1 comes 72 cycles after its read in t, and every copy is rewritten at
 most 21 cycles after its first read, so every entry is written 51 or more
 cycles before its next read.
 
-The test result of d(t) is known 4 cycles after the last row of iteration
-t+1 is issued, which is before the first completion of iteration t+2 reaches
-V1 (6 cycles after its row), so the leg rule above can select the strengths
-of iteration t+2 in time.
+The lanes give a row's test result 2 cycles after its issue. The result of
+d(t) is thus complete 2 cycles after the last row of iteration t+1, and the
+controller sets the strengths of iteration t+2 a cycle later. The first
+completion of iteration t+2 reaches V1 5 cycles after its row is issued. The
+tightest case is m(-1, 0) in the first window, which completes at row 0 and
+leaves 2 cycles of margin.
 
 Window timing
 -------------
