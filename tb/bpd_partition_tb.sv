@@ -1,0 +1,893 @@
+// Partition testbench
+`timescale 1ns/1ps
+
+module bpd_partition_tb;
+
+`include "bpd_tb_util.svh"
+
+  // register map
+  localparam logic [5:0] REG_ID          = 6'd0;
+  localparam logic [5:0] REG_CONTROL     = 6'd1;
+  localparam logic [5:0] REG_PRIOR       = 6'd2;
+  localparam logic [5:0] REG_DECODE      = 6'd3;
+  localparam logic [5:0] REG_CAP         = 6'd4;
+  localparam logic [5:0] REG_LEG_LENGTH  = 6'd5;
+  localparam logic [5:0] REG_SOLUTIONS   = 6'd6;
+  localparam logic [5:0] REG_STRENGTH    = 6'd7;
+  localparam logic [5:0] REG_SEED        = 6'd8;
+  localparam logic [5:0] REG_WINDOWS     = 6'd16;
+  localparam logic [5:0] REG_LAST_ITER   = 6'd17;
+  localparam logic [5:0] REG_LAST_CYCLES = 6'd18;
+  localparam logic [5:0] REG_ITER_CYCLES = 6'd19;
+  localparam logic [5:0] REG_LAST_RESULT = 6'd20;
+  localparam logic [5:0] REG_STATE       = 6'd21;
+
+  localparam int ROUND_INTERVAL = 850;
+  localparam int WINDOW_BUDGET  = 2550;
+  localparam int ITERATION_LIMIT = 82;
+
+  // clock, root gate and reset
+  logic   core_clk = 1'b0;
+  logic   gate_open = 1'b1;
+  logic   core_rst_n = 1'b0;
+  int     release_hold = 4;
+  longint cycle = 0;
+  real    t_high, t_low, t_drive, t_step;
+  wire    gated_clk = core_clk & gate_open;
+
+  // partition ports
+  logic        code_type = 1'b0;
+  logic [71:0] syn_data = '0;
+  logic        syn_valid = 1'b0;
+  wire         syn_ready;
+  wire  [63:0] cor_data;
+  wire         cor_valid;
+  logic        cor_ready = 1'b1;
+  wire         cor_last;
+  logic        reg_valid = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [5:0]  reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  wire         clk_req;
+  wire  [6:0]  scan_out;
+
+  bpd_partition dut (
+    .core_clk   (gated_clk),
+    .core_rst_n (core_rst_n),
+    .code_type  (code_type),
+    .syn_data   (syn_data),
+    .syn_valid  (syn_valid),
+    .syn_ready  (syn_ready),
+    .cor_data   (cor_data),
+    .cor_valid  (cor_valid),
+    .cor_ready  (cor_ready),
+    .cor_last   (cor_last),
+    .reg_valid  (reg_valid),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .clk_req    (clk_req),
+    .scan_en    (1'b0),
+    .scan_in    (7'd0),
+    .scan_out   (scan_out)
+  );
+
+  // case data
+  logic [31:0] meta_words   [0:7];
+  logic [39:0] config_words [0:255];
+  logic [71:0] round_words  [0:4095];
+  logic [63:0] expect_words [0:4095];
+  string       case_name = "";
+  int          n_config, n_rounds, n_packets, case_max_iter;
+
+  // stream state
+  bit          syn_run = 1'b0;
+  int          syn_next = 0;
+  int          syn_total = 0;
+  int          syn_interval = 0;
+  int          syn_gap_max = 0;
+  longint      syn_next_time = 0;
+  longint      syn_accept_edge [0:4095];
+  int          cor_mode = 0;
+  int          cor_stall = 0;
+
+  // monitor state
+  bit          armed = 1'b0;
+  bit          syn_fire = 1'b0, cor_fire = 1'b0, reg_fire = 1'b0;
+  bit          last_syn_fire = 1'b0, last_reg_fire = 1'b0, last_cor_wait = 1'b0;
+  logic [64:0] last_cor_beat;
+  bit          was_open = 1'b1;
+  longint      closed_cycles = 0;
+  longint      open_edges = 0;
+  int          reset_edges = 0;
+  bit          reg_pending = 1'b0;
+  bit          reg_pending_write = 1'b0;
+  int          reg_age = 0;
+  int          reg_done = 0;
+  logic [31:0] reg_result;
+  int          since_ack = 100;
+  bit          idle_watch = 1'b0;
+  longint      release_cycle = 0;
+  bit          allow_extra = 1'b0;
+  int          beat_index = 0;
+  logic [63:0] packet_beats [0:3];
+  int          pkt_next = 0;
+  int          extra_count = 0;
+  logic [63:0] extra_header;
+  longint      pkt_last_edge [0:1023];
+  logic [63:0] pkt_header [0:1023];
+  longint      progress_cycle = 0;
+
+  // clock generator
+  task automatic start_clock();
+    t_high  = $rtoi(period_ns * 500.0) / 1000.0;
+    t_low   = period_ns - t_high;
+    t_drive = period_ns / 8.0;
+    t_step  = period_ns / 4.0;
+    fork
+      forever begin
+        #(t_low);
+        core_clk = 1'b1;
+        cycle++;
+        #(t_high);
+        core_clk = 1'b0;
+      end
+    join_none
+  endtask
+
+  // sequencer step: a quarter period after the edge
+  task automatic tick();
+    @(posedge core_clk);
+    #(t_step);
+  endtask
+
+  task automatic ticks(input int n);
+    repeat (n) tick();
+  endtask
+
+  // monitor: runs mid-cycle, gates the coming edge and checks the outputs
+  always @(negedge core_clk) begin
+    logic en;
+
+    if (core_rst_n && !armed && reset_edges >= 8) begin
+      armed = 1'b1;
+      release_cycle = cycle;
+    end
+    if (reg_pending && was_open) reg_age++;
+
+    en = clk_req | syn_valid | reg_valid | !core_rst_n | (release_hold > 0);
+    if (armed && $isunknown(clk_req)) en = 1'b1;
+    gate_open = en;
+    if (core_rst_n && release_hold > 0) release_hold--;
+    if (!core_rst_n && gate_open) reset_edges++;
+
+    syn_fire = gate_open && core_rst_n && syn_valid && syn_ready;
+    cor_fire = gate_open && core_rst_n && armed && cor_valid && cor_ready;
+    reg_fire = gate_open && core_rst_n && reg_valid;
+
+    if (armed) begin
+      // outputs known after reset
+      if ($isunknown({syn_ready, cor_valid, reg_ack, clk_req}))
+        fail($sformatf("unknown control output: syn_ready %b cor_valid %b reg_ack %b clk_req %b",
+                       syn_ready, cor_valid, reg_ack, clk_req));
+      if (cor_valid === 1'b1 && $isunknown({cor_last, cor_data}))
+        fail("unknown cor_data while cor_valid is high");
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata))
+        fail("unknown reg_rdata with reg_ack");
+
+      // clock request rules
+      if ((last_syn_fire || last_reg_fire) && clk_req !== 1'b1)
+        fail("clk_req low in the cycle after an accepted round or register request");
+      if (cor_valid === 1'b1 && clk_req !== 1'b1)
+        fail("clk_req low while cor_valid is high");
+      if (reg_pending && clk_req !== 1'b1)
+        fail("clk_req low while a register acknowledge is outstanding");
+      if (idle_watch && clk_req === 1'b1 && !reg_pending && !last_reg_fire && since_ack > 2 &&
+          cycle > release_cycle + 8)
+        fail("clk_req high in an idle partition");
+
+      // held correction beat
+      if (last_cor_wait && (cor_valid !== 1'b1 || {cor_last, cor_data} !== last_cor_beat))
+        fail("correction beat changed or dropped before it was taken");
+
+      // register acknowledge two cycles after the capturing edge
+      since_ack++;
+      if (reg_pending && reg_age >= 2) begin
+        if (reg_ack !== 1'b1) fail("no reg_ack two cycles after the capturing edge");
+        else if (reg_pending_write && reg_rdata !== 32'd0) fail("reg_rdata not 0 on a write acknowledge");
+        reg_result = reg_rdata;
+        reg_pending = 1'b0;
+        since_ack = 0;
+        reg_done++;
+      end else if (reg_ack === 1'b1) begin
+        if (reg_pending) fail($sformatf("reg_ack %0d cycle(s) after the capturing edge", reg_age));
+        else fail("reg_ack without a request");
+      end
+    end
+
+    if (reg_fire) begin
+      if (reg_pending) fail("bench issued a register request before the last acknowledge");
+      reg_pending = 1'b1;
+      reg_pending_write = reg_write;
+      reg_age = -1;
+    end
+
+    // correction beats
+    if (cor_fire) begin
+      packet_beats[beat_index] = cor_data;
+      if (cor_last !== (beat_index == 3)) fail($sformatf("cor_last is %b on beat %0d", cor_last, beat_index));
+      if (beat_index == 3 || cor_last === 1'b1) begin
+        packet_done(beat_index + 1);
+        beat_index = 0;
+      end else begin
+        beat_index++;
+      end
+    end
+
+    last_syn_fire = armed && syn_fire;
+    last_reg_fire = armed && reg_fire;
+    last_cor_wait = armed && core_rst_n && cor_valid === 1'b1 && !cor_fire;
+    last_cor_beat = {cor_last, cor_data};
+    was_open = gate_open;
+    if (gate_open) begin
+      closed_cycles = 0;
+      open_edges++;
+    end else begin
+      closed_cycles++;
+    end
+    if (syn_fire) progress_cycle = cycle;
+  end
+
+  // compare one received packet with the case
+  task automatic packet_done(input int beats);
+    int base;
+    bit bad;
+    progress_cycle = cycle;
+    if (pkt_next < n_packets) begin
+      base = 4 * pkt_next;
+      bad = (beats != 4);
+      for (int i = 0; i < 4; i++)
+        if (packet_beats[i] !== expect_words[base + i]) bad = 1'b1;
+      if (bad) begin
+        for (int i = 0; i < 4; i++)
+          $display("  beat %0d: got %h expected %h%s", i, packet_beats[i], expect_words[base + i],
+                   packet_beats[i] === expect_words[base + i] ? "" : "  <-");
+        fail($sformatf("case %s: packet %0d differs from the model", case_name, pkt_next));
+      end else begin
+        $display("case %s: window %0d ok (%0d iterations, solved %0d, weight %0d)", case_name,
+                 packet_beats[0][23:8], packet_beats[0][31:24], packet_beats[0][4], packet_beats[0][55:36]);
+      end
+      pkt_last_edge[pkt_next] = cycle + 1;
+      pkt_header[pkt_next] = packet_beats[0];
+      pkt_next++;
+    end else if (allow_extra) begin
+      extra_header = packet_beats[0];
+      extra_count++;
+      $display("case %s: extra window %0d done (%0d iterations)", case_name, packet_beats[0][23:8],
+               packet_beats[0][31:24]);
+    end else begin
+      fail($sformatf("case %s: unexpected packet, header %h", case_name, packet_beats[0]));
+    end
+  endtask
+
+  // syndrome driver
+  always begin
+    @(posedge core_clk);
+    #(t_drive);
+    if (!core_rst_n) begin
+      syn_valid = 1'b0;
+    end else if (syn_run) begin
+      if (syn_fire && syn_valid) begin
+        syn_accept_edge[syn_next] = cycle;
+        syn_next++;
+        syn_valid = 1'b0;
+        syn_next_time = syn_interval > 0 ? syn_next_time : cycle + (syn_gap_max > 0 ? random_range(0, syn_gap_max) : 0);
+      end
+      if (!syn_valid && syn_next < syn_total && cycle >= syn_next_time) begin
+        syn_valid = 1'b1;
+        syn_data = round_words[syn_next];
+        if (syn_interval > 0) syn_next_time = cycle + syn_interval;
+      end
+    end
+    if (!syn_valid) syn_data = {$urandom, $urandom, $urandom};
+  end
+
+  // correction ready driver
+  always begin
+    @(posedge core_clk);
+    #(t_drive);
+    if (cor_mode == 0) begin
+      cor_ready = 1'b1;
+    end else if (cor_mode == 1) begin
+      if (cor_stall > 0) begin
+        cor_stall--;
+        cor_ready = 1'b0;
+      end else begin
+        cor_ready = ($urandom % 100) < 55;
+        if ($urandom % 700 == 0) cor_stall = random_range(100, 3000);
+      end
+    end
+  end
+
+  // load one case folder
+  task automatic load_case(input string name);
+    case_name = name;
+    for (int i = 0; i < 8; i++) meta_words[i] = '1;
+    for (int i = 0; i < 256; i++) config_words[i] = '1;
+    for (int i = 0; i < 4096; i++) round_words[i] = '1;
+    for (int i = 0; i < 4096; i++) expect_words[i] = '1;
+    $readmemh(case_file(name, "meta.hex"), meta_words);
+    if (meta_words[0] > 1 || meta_words[4] === '1) begin
+      halt($sformatf("case %s: cannot read %s", name, case_file(name, "meta.hex")));
+    end
+    n_config = meta_words[1];
+    n_rounds = meta_words[2];
+    n_packets = meta_words[3];
+    case_max_iter = meta_words[4];
+    if (n_config > 255 || n_rounds < 7 || n_rounds > 4000 || n_packets < 1 || 4 * n_packets > 4000) begin
+      halt($sformatf("case %s: meta.hex out of range (%0d config, %0d rounds, %0d packets)", name,
+               n_config, n_rounds, n_packets));
+    end
+    if (n_config > 0) $readmemh(case_file(name, "config.hex"), config_words);
+    $readmemh(case_file(name, "rounds.hex"), round_words);
+    $readmemh(case_file(name, "expect.hex"), expect_words);
+    for (int i = 0; i < n_config; i++)
+      if (config_words[i][39:32] > 63) begin
+        halt($sformatf("case %s: config.hex line %0d unreadable", name, i));
+      end
+    if (config_words[n_config] !== '1 || round_words[n_rounds] !== '1 || expect_words[4 * n_packets] !== '1 ||
+        round_words[n_rounds - 1] === '1) begin
+      halt($sformatf("case %s: file lengths disagree with meta.hex", name));
+    end
+    for (int i = 0; i < n_packets; i++)
+      if (expect_words[4 * i] === '1 || expect_words[4 * i + 3] === '1) begin
+        halt($sformatf("case %s: expect.hex packet %0d unreadable", name, i));
+      end
+    code_type = meta_words[0][0];
+    $display("case %s: code type %0d, %0d config writes, %0d rounds, %0d windows, up to %0d iterations",
+             name, code_type, n_config, n_rounds, n_packets, case_max_iter);
+  endtask
+
+  // register access, one at a time
+  task automatic reg_strobe(input bit write, input logic [5:0] addr, input logic [31:0] data);
+    reg_valid = 1'b1;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = data;
+  endtask
+
+  task automatic reg_wait(input int done_count, output logic [31:0] rdata);
+    int waited = 0;
+    tick();
+    reg_valid = 1'b0;
+    reg_write = $urandom;
+    reg_addr  = $urandom;
+    reg_wdata = $urandom;
+    while (reg_done == done_count) begin
+      tick();
+      if (++waited > 12) begin
+        fail("register access never acknowledged");
+        reg_pending = 1'b0;
+        break;
+      end
+    end
+    rdata = reg_result;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [5:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    int done_count;
+    done_count = reg_done;
+    reg_strobe(write, addr, data);
+    reg_wait(done_count, rdata);
+  endtask
+
+  task automatic reg_read(input logic [5:0] addr, output logic [31:0] rdata);
+    reg_access(1'b0, addr, 32'd0, rdata);
+  endtask
+
+  task automatic reg_write_word(input logic [5:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic expect_reg(input logic [5:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] got;
+    reg_read(addr, got);
+    if (got !== value) fail($sformatf("%s: register %0d reads %h, expected %h", what, addr, got, value));
+  endtask
+
+  // forget what the last reset cut off
+  task automatic clear_stream();
+    syn_run = 1'b0;
+    syn_next = 0;
+    syn_total = n_rounds;
+    syn_next_time = 0;
+    beat_index = 0;
+    pkt_next = 0;
+    extra_count = 0;
+    reg_pending = 1'b0;
+    last_syn_fire = 1'b0;
+    last_reg_fire = 1'b0;
+    last_cor_wait = 1'b0;
+  endtask
+
+  // core reset at the partition; optionally a round and a register request in the first cycle after it
+  task automatic core_reset(input int length, input bit round_at_release, input bit reg_at_release,
+                            input bit reg_write_at_release, input logic [5:0] addr, input logic [31:0] data);
+    core_rst_n = 1'b0;
+    armed = 1'b0;
+    reset_edges = 0;
+    release_hold = 4;
+    clear_stream();
+    ticks(length);
+    reg_valid = 1'b0;
+    core_rst_n = 1'b1;
+    if (round_at_release) begin
+      syn_valid = 1'b1;
+      syn_data = round_words[0];
+      syn_next = 0;
+      syn_run = 1'b1;
+      syn_next_time = 0;
+      syn_total = 1;
+    end
+    if (reg_at_release) reg_strobe(reg_write_at_release, addr, data);
+  endtask
+
+  task automatic plain_reset();
+    core_reset(random_range(8, 12), 1'b0, 1'b0, 1'b0, 6'd0, 32'd0);
+    tick();
+  endtask
+
+  // write the case's configuration
+  task automatic apply_config(input int first);
+    for (int i = first; i < n_config; i++)
+      reg_write_word(config_words[i][37:32], config_words[i][31:0]);
+  endtask
+
+  // compare the status registers with the packet just taken
+  task automatic cross_check(input int index, inout int worst_iter_cycles);
+    logic [63:0] header;
+    logic [31:0] value, iterations;
+    header = pkt_header[index];
+    reg_read(REG_LAST_ITER, iterations);
+    if (iterations !== {24'd0, header[31:24]})
+      fail($sformatf("window %0d: LAST_ITER %0d, header says %0d", index, iterations, header[31:24]));
+    reg_read(REG_LAST_RESULT, value);
+    if (value[3:0] !== header[35:32] || value[4] !== header[4] || value[7:5] !== 3'd0 ||
+        value[31:8] !== {4'd0, header[55:36]})
+      fail($sformatf("window %0d: LAST_RESULT %h, header %h", index, value, header));
+    reg_read(REG_WINDOWS, value);
+    if (value !== index + 1) fail($sformatf("window %0d: WINDOWS reads %0d", index, value));
+    reg_read(REG_ITER_CYCLES, value);
+    if (iterations >= 2 && (value <= 72 || value > ITERATION_LIMIT))
+      fail($sformatf("window %0d: ITER_CYCLES %0d outside 73 to %0d", index, value, ITERATION_LIMIT));
+    if (value > worst_iter_cycles) worst_iter_cycles = value;
+    reg_read(REG_LAST_CYCLES, value);
+    if (value < (iterations + 1) * 72 || value > (iterations + 1) * ITERATION_LIMIT + 60)
+      fail($sformatf("window %0d: LAST_CYCLES %0d for %0d iterations", index, value, iterations));
+  endtask
+
+  // wait for the case's packets, cross-checking the status registers after each
+  task automatic wait_packets(input bit registers, inout int worst_iter_cycles, input int stall_limit);
+    int seen = pkt_next;
+    progress_cycle = cycle;
+    while (pkt_next < n_packets) begin
+      tick();
+      if (pkt_next != seen) begin
+        seen = pkt_next;
+        if (registers) cross_check(seen - 1, worst_iter_cycles);
+      end
+      if (cycle - progress_cycle > stall_limit) begin
+        fail($sformatf("case %s: no progress for %0d cycles, %0d of %0d rounds taken, %0d of %0d windows",
+                       case_name, stall_limit, syn_next, syn_total, pkt_next, n_packets));
+        break;
+      end
+    end
+  endtask
+
+  // run one case from reset to its last packet
+  task automatic run_case(input string name, input int interval, input int gap_max, input int ready_mode,
+                          input bit registers, inout int worst_iter_cycles);
+    load_case(name);
+    cor_mode = 0;
+    plain_reset();
+    apply_config(0);
+    syn_interval = interval;
+    syn_gap_max = gap_max;
+    syn_next_time = cycle;
+    syn_run = 1'b1;
+    cor_mode = ready_mode;
+    wait_packets(registers, worst_iter_cycles, interval * 4 + 6000);
+    cor_mode = 0;
+    syn_run = 1'b0;
+    if (syn_next != n_rounds)
+      fail($sformatf("case %s: %0d of %0d rounds taken", name, syn_next, n_rounds));
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int worst_iter = 0;
+    longint worst_window = 0;
+    longint span;
+    logic [31:0] cap;
+    run_case("part_workload", ROUND_INTERVAL, 0, 0, 1'b1, worst_iter);
+    reg_read(REG_CAP, cap);
+    for (int w = 0; w < n_packets; w++) begin
+      if (expect_words[4 * w][31:24] != cap[7:0])
+        fail($sformatf("workload window %0d does not run to its cap (%0d of %0d)", w, expect_words[4 * w][31:24], cap));
+      span = pkt_last_edge[w] - syn_accept_edge[3 * w + 6];
+      if (span > WINDOW_BUDGET) fail($sformatf("window %0d takes %0d cycles, over %0d", w, span, WINDOW_BUDGET));
+      if (span > worst_window) worst_window = span;
+    end
+    $display("FIGURE window_cycles %0d", worst_window);
+    $display("FIGURE iteration_cycles %0d", worst_iter);
+  endtask
+
+  task automatic test_typical();
+    int worst_iter = 0;
+    run_case("part_typical", ROUND_INTERVAL, 0, 0, 1'b1, worst_iter);
+  endtask
+
+  task automatic test_basic();
+    int worst_iter = 0;
+    run_case("part_x_basic", 0, 0, 0, 1'b1, worst_iter);
+    run_case("part_z_basic", 0, 0, 0, 1'b1, worst_iter);
+  endtask
+
+  task automatic test_relay();
+    int worst_iter = 0;
+    string names[6] = '{"part_r4", "part_legend", "part_seed_a", "part_seed_b", "part_minus1", "part_r9"};
+    foreach (names[i]) run_case(names[i], 0, 0, 0, 1'b1, worst_iter);
+  endtask
+
+  task automatic test_backpressure();
+    int worst_iter = 0;
+    run_case("part_z_basic", 0, 40, 1, 1'b0, worst_iter);
+    run_case("part_x_basic", 0, 6, 1, 1'b0, worst_iter);
+  endtask
+
+  task automatic test_idle();
+    longint edges_before;
+    int accesses = 0;
+    load_case("part_x_basic");
+    plain_reset();
+    idle_watch = 1'b1;
+    ticks(20);
+    edges_before = open_edges;
+    for (int i = 0; i < 12; i++) begin
+      ticks(random_range(800, 2400));
+      if (!syn_ready) fail("syn_ready low in an idle partition");
+      expect_reg(REG_ID, 32'h42504450, "idle");
+      expect_reg(REG_STATE, 32'd0, "idle");
+      expect_reg(REG_WINDOWS, 32'd0, "idle");
+      accesses += 3;
+      $display("idle: %0d register reads, %0d clock edges", accesses, open_edges - edges_before);
+    end
+    ticks(10);
+    if (open_edges - edges_before > 5 * accesses)
+      fail($sformatf("idle partition took %0d clock edges for %0d register reads", open_edges - edges_before, accesses));
+    if (pkt_next != 0 || beat_index != 0) fail("idle partition sent a correction beat");
+    idle_watch = 1'b0;
+  endtask
+
+  // read-back value of a register field after a write, or -1 where either of two is allowed
+  function automatic logic [31:0] field_mask(input logic [5:0] addr);
+    case (addr)
+      REG_CONTROL:    return 32'h0000_0001;
+      REG_PRIOR:      return 32'h00FF_00FF;
+      REG_DECODE:     return 32'h0000_0007;
+      REG_CAP:        return 32'h0000_001F;
+      REG_LEG_LENGTH: return 32'h0000_001F;
+      REG_SOLUTIONS:  return 32'h0000_000F;
+      REG_STRENGTH:   return 32'h000F_1F1F;
+      REG_SEED:       return 32'h0000_FFFF;
+      default:        return 32'h0000_0000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [5:0] addr);
+    case (addr)
+      REG_ID:         return 32'h4250_4450;
+      REG_CONTROL:    return 32'h0000_0001;
+      REG_PRIOR:      return 32'h0014_0014;
+      REG_DECODE:     return 32'h0000_0001;
+      REG_CAP:        return 32'd28;
+      REG_LEG_LENGTH: return 32'd8;
+      REG_SOLUTIONS:  return 32'd1;
+      REG_STRENGTH:   return 32'h0007_0408;
+      REG_SEED:       return 32'h0000_ACE1;
+      default:        return 32'h0000_0000;
+    endcase
+  endfunction
+
+  // CAP, LEG_LENGTH and SOLUTIONS may read back the written or the clamped value
+  function automatic bit readback_ok(input logic [5:0] addr, input logic [31:0] written, input logic [31:0] got);
+    logic [31:0] raw;
+    raw = written & field_mask(addr);
+    if (got === raw) return 1'b1;
+    if ((addr == REG_CAP || addr == REG_LEG_LENGTH || addr == REG_SOLUTIONS) && raw == 0 && got === 32'd1)
+      return 1'b1;
+    if (addr == REG_CAP && raw > 28 && got === 32'd28) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit is_listed(input logic [5:0] addr);
+    return addr <= REG_SEED || (addr >= REG_WINDOWS && addr <= REG_STATE);
+  endfunction
+
+  function automatic bit is_writable(input logic [5:0] addr);
+    return addr >= REG_CONTROL && addr <= REG_SEED;
+  endfunction
+
+  // wait for the window in the partition to run, by STATE
+  task automatic wait_running(input string what);
+    logic [31:0] state;
+    int tries = 0;
+    do begin
+      reg_read(REG_STATE, state);
+      if (++tries > 3000) begin
+        fail($sformatf("%s: no window starts", what));
+        break;
+      end
+    end while (!state[0]);
+  endtask
+
+  // three random rounds for one more window; check its iterations against the cap in force
+  task automatic extra_window(input int window, input int iterations, input bit write_cap, input logic [31:0] cap);
+    logic [31:0] state;
+    int stall = 0;
+    for (int i = 0; i < 3; i++) round_words[syn_total + i] = {$urandom, $urandom, $urandom};
+    syn_total += 3;
+    wait_running("extra window");
+    if (write_cap) begin
+      reg_write_word(REG_CAP, cap);
+      reg_read(REG_STATE, state);
+      if (!state[0]) fail($sformatf("window %0d finished before the CAP write was acknowledged", window));
+    end
+    while (extra_count < window - n_packets + 1) begin
+      tick();
+      if (++stall > 8000) begin
+        fail($sformatf("extra window %0d never finished", window));
+        return;
+      end
+    end
+    if (extra_header[23:8] != window || extra_header[31:24] != iterations)
+      fail($sformatf("extra window: header %h, expected window %0d with %0d iterations", extra_header, window,
+                     iterations));
+    expect_reg(REG_LAST_ITER, iterations, "extra window");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value, written;
+    logic [31:0] patterns[5] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h1357_9BDF};
+    logic [31:0] shadow[64];
+    int taken, worst_iter = 0;
+
+    load_case("part_workload");
+    plain_reset();
+
+    // reset values of every address
+    for (int a = 0; a < 64; a++) expect_reg(a[5:0], reset_value(a[5:0]), "reset value");
+    $display("registers: reset values ok");
+
+    // read-back of each writable field
+    for (int a = REG_CONTROL; a <= REG_SEED; a++) begin
+      foreach (patterns[p]) begin
+        reg_write_word(a[5:0], patterns[p]);
+        reg_read(a[5:0], value);
+        if (!readback_ok(a[5:0], patterns[p], value))
+          fail($sformatf("register %0d: wrote %h, reads %h", a, patterns[p], value));
+      end
+      written = $urandom;
+      reg_write_word(a[5:0], written);
+      reg_read(a[5:0], value);
+      if (!readback_ok(a[5:0], written, value)) fail($sformatf("register %0d: wrote %h, reads %h", a, written, value));
+      shadow[a] = value;
+    end
+    $display("registers: read-back of every field ok");
+
+    // read-only and unlisted addresses ignore writes
+    for (int a = 0; a < 64; a++) if (!is_writable(a[5:0])) reg_write_word(a[5:0], 32'hFFFF_FFFF);
+    for (int a = 0; a < 64; a++) begin
+      reg_read(a[5:0], value);
+      if (is_writable(a[5:0])) begin
+        if (value !== shadow[a]) fail($sformatf("register %0d changed to %h by writes elsewhere", a, value));
+      end else if (value !== reset_value(a[5:0])) begin
+        fail($sformatf("address %0d reads %h after a write, expected %h", a, value, reset_value(a[5:0])));
+      end
+    end
+    $display("registers: read-only and unlisted addresses ok");
+
+    // decode disabled: rounds are taken, no window starts
+    plain_reset();
+    apply_config(0);
+    reg_write_word(REG_CONTROL, 32'd0);
+    syn_interval = 0;
+    syn_gap_max = 0;
+    syn_next_time = cycle;
+    syn_run = 1'b1;
+    ticks(3000);
+    taken = syn_next;
+    reg_read(REG_STATE, value);
+    if (value[0] || pkt_next != 0 || beat_index != 0) fail("a window ran with CONTROL bit 0 clear");
+    if (taken != 10) fail($sformatf("%0d rounds taken with decoding disabled, expected 7 and three ahead", taken));
+    if (value !== 32'h0000_000C) fail($sformatf("STATE %h with three rounds buffered and no window", value));
+    $display("registers: decode disabled, %0d rounds taken, STATE %h", taken, value);
+    reg_write_word(REG_CONTROL, 32'd1);
+
+    // windows 0 to 2 as the case, then a CAP write during window 3
+    while (pkt_next < 3) begin
+      tick();
+      if (cycle - progress_cycle > 10000) begin
+        fail("registers: no packets after decode enable");
+        return;
+      end
+    end
+    while (syn_next < 16) tick();
+    wait_running("registers");
+    reg_write_word(REG_CAP, 32'd5);
+    reg_read(REG_STATE, value);
+    if (!value[0]) fail("registers: window 3 finished before the CAP write was acknowledged");
+    allow_extra = 1'b1;
+    wait_packets(1'b0, worst_iter, 12000);
+    $display("registers: CAP write during window 3 left it at %0d iterations", expect_words[12][31:24]);
+
+    // the written cap applies from the next window; 0 and over 28 clamp
+    extra_window(4, 5, 1'b1, 32'd0);
+    extra_window(5, 1, 1'b1, 32'd31);
+    extra_window(6, 28, 1'b0, 32'd0);
+    allow_extra = 1'b0;
+    syn_run = 1'b0;
+    $display("registers: CAP 5, 0 and 31 gave 5, 1 and 28 iterations");
+  endtask
+
+  // round, read and write offered to a sleeping partition
+  task automatic wait_asleep(input string what);
+    int waited = 0;
+    while (closed_cycles < 8) begin
+      tick();
+      if (++waited > 20000) begin
+        fail($sformatf("%s: the partition never stops its clock", what));
+        return;
+      end
+    end
+  endtask
+
+  task automatic sleeping_access(input bit write, input logic [5:0] addr, input logic [31:0] data,
+                                 output logic [31:0] rdata);
+    wait_asleep("wake");
+    reg_access(write, addr, data, rdata);
+  endtask
+
+  task automatic test_wake();
+    logic [31:0] value, seed_value, unused;
+    longint accept;
+    int worst_iter = 0;
+    load_case("part_x_basic");
+    plain_reset();
+    apply_config(0);
+    for (int k = 0; k < n_rounds; k++) begin
+      wait_asleep("wake");
+      if (syn_ready !== 1'b1) fail("syn_ready low in a sleeping partition");
+      syn_valid = 1'b1;
+      syn_data = round_words[k];
+      tick();
+      if (!syn_fire) fail($sformatf("round %0d not taken on the single edge of a sleeping partition", k));
+      while (!syn_fire) tick();
+      syn_valid = 1'b0;
+      accept = cycle;
+      syn_accept_edge[k] = cycle;
+      syn_next = k + 1;
+      if (k >= 6 && (k - 6) % 3 == 0) begin
+        // window start within four cycles of its last round
+        while (cycle < accept + 4) tick();
+        reg_read(REG_STATE, value);
+        if (!value[0]) fail($sformatf("window %0d not started four cycles after its last round", (k - 6) / 3));
+        else $display("wake: window %0d started within four cycles of round %0d", (k - 6) / 3, k);
+      end else if (k % 2 == 1) begin
+        sleeping_access(1'b0, REG_SEED, 32'd0, seed_value);
+        sleeping_access(1'b1, REG_SEED, seed_value ^ 32'h0000_5A3C, unused);
+        sleeping_access(1'b0, REG_SEED, 32'd0, value);
+        if (value !== (seed_value ^ 32'h0000_5A3C)) fail($sformatf("wake: SEED reads %h after a write", value));
+        sleeping_access(1'b1, REG_SEED, seed_value, unused);
+        sleeping_access(1'b0, REG_ID, 32'd0, value);
+        if (value !== 32'h4250_4450) fail($sformatf("wake: ID reads %h", value));
+        if (k == 1) $display("wake: read and write of a sleeping partition ok");
+      end
+    end
+    syn_total = n_rounds;
+    wait_packets(1'b0, worst_iter, 20000);
+  endtask
+
+  // core reset in mid-traffic, then the case again from its start
+  task automatic reset_replay(input string point);
+    logic [5:0] addr;
+    logic [31:0] value;
+    int done_count;
+    addr = n_config > 0 ? config_words[0][37:32] : REG_SEED;
+    done_count = reg_done;
+    cor_mode = 0;
+    core_reset(8, 1'b1, 1'b1, 1'b0, addr, 32'd0);
+    reg_wait(done_count, value);
+    if (value !== reset_value(addr)) fail($sformatf("after reset %s: register %0d reads %h", point, addr, value));
+    apply_config(0);
+    syn_interval = 0;
+    syn_gap_max = 0;
+    syn_total = n_rounds;
+    syn_next_time = cycle;
+    syn_run = 1'b1;
+  endtask
+
+  task automatic test_reset();
+    int worst_iter = 0;
+    string point;
+    load_case("part_x_basic");
+    for (int p = 0; p < 6; p++) begin
+      plain_reset();
+      apply_config(0);
+      syn_interval = 0;
+      syn_gap_max = 0;
+      syn_next_time = cycle;
+      syn_run = 1'b1;
+      case (p)
+        0: begin
+          point = "during a round transfer";
+          while (!(syn_valid && syn_ready && syn_next == 4)) tick();
+        end
+        1: begin
+          point = "during a window";
+          while (syn_next < 7) tick();
+          wait_running(point);
+          ticks(random_range(5, 60));
+        end
+        default: begin
+          point = $sformatf("at correction beat %0d", p - 2);
+          cor_mode = 2;
+          cor_ready = 1'b0;
+          while (!(cor_valid && beat_index == p - 2)) begin
+            cor_ready = beat_index < p - 2;
+            tick();
+            if (cycle - progress_cycle > 20000) break;
+          end
+          cor_ready = 1'b1;
+        end
+      endcase
+      $display("reset: core reset %s", point);
+      reset_replay(point);
+      wait_packets(1'b1, worst_iter, 6000);
+    end
+  endtask
+
+  // run selection
+  initial begin
+    read_options();
+    start_clock();
+    $display("bench bpd_partition_tb: test %s, core period %0.3f ns", test_name, period_ns);
+    case (test_name)
+      "workload":     start_watchdog(period_ns * 60000.0);
+      "registers":    start_watchdog(period_ns * 80000.0);
+      "idle":         start_watchdog(period_ns * 60000.0);
+      default:        start_watchdog(period_ns * 200000.0);
+    endcase
+    case (test_name)
+      "workload":     test_workload();
+      "typical":      test_typical();
+      "idle":         test_idle();
+      "basic":        test_basic();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "relay":        test_relay();
+      "wake":         test_wake();
+      "reset":        test_reset();
+      default:        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    ticks(20);
+    bench_done();
+  end
+
+endmodule
