@@ -1,0 +1,28 @@
+# Tool commands of the flow
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+SYNTH_EFFORT ?= high
+
+# Synthesis: $(call synth_run,top,files,sdc,out,smallest kept module,optimise across (0/1),blackboxes,their libs,their lefs)
+synth_run = mkdir -p $4 && FLOW_ROOT=$(CURDIR) SYNTH_TOP=$1 SYNTH_FILES="$2" SYNTH_SDC=$3 SYNTH_OUT=$4 \
+	SYNTH_KEEP_SIZE=$5 SYNTH_ACROSS=$6 SYNTH_BLACKBOXES="$7" SYNTH_EXTRA_LIBS="$8" SYNTH_EXTRA_LEFS="$9" \
+	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH_TOOL) tools/synth.tcl > $4/synth.log 2>&1
+
+# Layout: $(call pnr_run,block,script,log)
+pnr_run = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/build/$1 \
+	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $2 > $3 2>&1
+
+# Settings that a stage's content stamp must cover
+TOOL_SETTINGS = $(SYNTH_TOOL) $(PNR_TOOL) $(SYNTH_EFFORT)
+
+# Tools that CI needs on the machine
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(PNR_TOOL) poppy eqcheck openroad verilator
+
+.PHONY: tools-check
+tools-check:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	  echo "found $$tool"; \
+	done
