@@ -1,0 +1,87 @@
+# bpd_cluster scan shift mode
+
+# Core clock, at the shift rate
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Register ring clock, at the shift rate
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Hold every chain in shift. The clock gates take scan_en on their test input,
+# so every gate is open in this mode.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port loads
+# The neighbours take each output into a register beside the pin: one input
+# and about 30 um of wire, 6 fF.
+set_load 6 [all_outputs]
+
+# Port drivers
+# The readout neighbour, the sequencer and the ring drive the pins from
+# registers with BUFx4 outputs; the clock pins come from BUFx4 drivers too.
+if {![info exists ::ideal_port_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Design rules
+set_max_transition 200 [current_design]
+set_max_fanout 32 [current_design]
+
+# Clock crossings
+# core_clk and ring_clk stay asynchronous in shift, and each chain keeps to
+# one clock. Every crossing is a toggle handshake whose data are held until
+# the toggle has passed a two-flop synchronizer, so each path needs only to
+# arrive within one shift period; hold is not checked across the domains.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# Port budgets
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Syndrome stream, from the readout neighbour in the notch
+set_input_delay {*}$core_outside -max 380 [get_ports {s_axis_syn_tdata[*] s_axis_syn_tvalid s_axis_syn_tlast}]
+set_input_delay {*}$core_outside -min 0 [get_ports {s_axis_syn_tdata[*] s_axis_syn_tvalid s_axis_syn_tlast}]
+set_output_delay {*}$core_outside -max 380 [get_ports s_axis_syn_tready]
+set_output_delay {*}$core_outside -min 0 [get_ports s_axis_syn_tready]
+
+# Correction stream, to the sequencer across the die
+set_input_delay {*}$core_outside -max 470 [get_ports m_axis_cor_tready]
+set_input_delay {*}$core_outside -min 0 [get_ports m_axis_cor_tready]
+set_output_delay {*}$core_outside -max 470 [get_ports {m_axis_cor_tdata[*] m_axis_cor_tvalid m_axis_cor_tlast}]
+set_output_delay {*}$core_outside -min 0 [get_ports {m_axis_cor_tdata[*] m_axis_cor_tvalid m_axis_cor_tlast}]
+
+# Register ring
+set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 4500 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# Scan chain ends
+# The test controller sits beside the west edge; its chain registers get 40%
+# of the shift period, as the partitions' scan ports do.
+set_input_delay {*}$core_outside -max [expr {0.40 * 10000}] [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max [expr {0.40 * 10000}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Asynchronous resets
+# Both resets are asserted asynchronously and only ever reach two-flop
+# synchronizers in each domain, so they are bounded like a crossing and get
+# no hold check.
+set_input_delay {*}$core_outside 0 [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

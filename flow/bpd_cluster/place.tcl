@@ -1,0 +1,24 @@
+# bpd_cluster placement
+
+source $::env(FLOW_ROOT)/flow/bpd_cluster/setup.tcl
+flow_open floorplan
+
+# Place the top's cells round the fixed partitions
+global_placement -timing_driven -density $place_density
+
+# Repair and legalize
+estimate_parasitics -placement
+buffer_ports -buffer_cell $kit_port_buffer
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Repair again on the legal placement, keeping the threshold mix
+estimate_parasitics -placement
+repair_timing -setup -skip_vt_swap
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+flow_report place
+flow_save place

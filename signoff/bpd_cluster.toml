@@ -1,0 +1,89 @@
+# bpd_cluster: configuration that follows the implementation
+include = "signoff/bpd_cluster.limits.toml"
+design = "designs/bpd_cluster.json"
+
+[files]
+synth = "build/bpd_cluster/synth/synth.v"
+def = "build/bpd_cluster/final/final.def"
+gds = "build/bpd_cluster/final/final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "bpd_partition"
+lef = "build/bpd_partition/abstract/bpd_partition.lef"
+gds = "build/bpd_partition/final/final.gds"
+lib = { slow = "build/bpd_partition/abstract/bpd_partition_ss.lib", typical = "build/bpd_partition/abstract/bpd_partition_tt.lib", fast = "build/bpd_partition/abstract/bpd_partition_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpd_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpd_cluster/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[[timing.port]]
+name = "s_axis_syn_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "m_axis_cor_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "ring_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "core_clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+# Shift mode keeps the functional port budgets
+[[timing.port]]
+name = "s_axis_syn_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "m_axis_cor_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
