@@ -120,6 +120,14 @@ status      meaning
 0x12        fetch: no access since the ring or core reset
 ==========  ========================================================
 
+The node judges an access when it writes the status byte, in the order
+0x04, then 0x03 while it sees the core in reset, then 0x02 while the
+previous access is in flight, so an access whose status byte comes after the
+previous access has completed is accepted. A core reset drops any access in
+flight, including one accepted in the ring cycle in which the reset arrives,
+and a later fetch returns 0x12 until a new access is accepted. A fetch
+already past its byte 2 keeps the answer it began with.
+
 A read is thus two frames: the access, then a fetch. A write completes
 without a fetch, and a fetch after it returns status 0x10 with data 0. An
 access crosses into ``core_clk`` by a toggle handshake with held data and

@@ -50,10 +50,10 @@ module bpd_ring_bridge (
 
     // The response word is held from the acknowledge toggle until the next
     // request, so it is taken once, when the synchronized toggle arrives.
+    // It has no reset: seen marks it valid, and a fetch that has already
+    // reported it complete must send it whole even if a reset arrives mid-frame.
     always @(posedge ring_clk) begin
-        if (!ring_rst_n) begin
-            read_data <= 32'd0;
-        end else if (waiting && !busy) begin
+        if (waiting && !busy) begin
             read_data <= response_data;
         end
     end

@@ -34,11 +34,15 @@ module bpd_ring_node (
     reg        previous_valid;
     reg  [3:0] position;
     reg        execute;
-    reg        busy_at_start;
     reg        fetch;
     reg        bad_target;
     reg        fetch_seen;
     reg        fetch_busy;
+
+    reg        frame_write;
+    reg  [3:0] frame_target;
+    reg  [7:0] frame_addr;
+    reg [31:0] frame_wdata;
 
     reg  [7:0] status;
     reg  [7:0] read_byte;
@@ -49,7 +53,7 @@ module bpd_ring_node (
     wire       frame_start  = ring_in_valid & ~previous_valid;
     wire [3:0] byte_number  = frame_start ? 4'd0 : position;
     wire       in_frame     = ring_in_valid & ~byte_number[3];
-    wire       capture      = in_frame & execute & ~busy_at_start;
+    wire       capture      = in_frame & execute;
     wire       fetch_done   = fetch_seen & ~fetch_busy;
 
     // frame position
@@ -70,18 +74,14 @@ module bpd_ring_node (
     // frame header
     always @(posedge clk) begin
         if (!rst_n) begin
-            execute       <= 1'b0;
-            busy_at_start <= 1'b0;
-            fetch         <= 1'b0;
-            bad_target    <= 1'b0;
-            fetch_seen    <= 1'b0;
-            fetch_busy    <= 1'b0;
+            execute    <= 1'b0;
+            fetch      <= 1'b0;
+            bad_target <= 1'b0;
+            fetch_seen <= 1'b0;
+            fetch_busy <= 1'b0;
         end else if (in_frame) begin
             case (byte_number)
-                4'd0: begin
-                    execute       <= (ring_in_data == 8'd0);
-                    busy_at_start <= access_busy;
-                end
+                4'd0: execute <= (ring_in_data == 8'd0);
                 4'd1: begin
                     fetch      <= ring_in_data[6];
                     bad_target <= (ring_in_data[3:0] > CLUSTER_TARGET);
@@ -96,27 +96,40 @@ module bpd_ring_node (
         end
     end
 
-    // Held request fields. They change only while no access is in flight,
-    // because the core side reads them after the request toggle.
+    // frame fields
     always @(posedge clk) begin
         if (capture) begin
             case (byte_number)
                 4'd1: begin
-                    access_write  <= ring_in_data[7];
-                    access_target <= ring_in_data[3:0];
+                    frame_write  <= ring_in_data[7];
+                    frame_target <= ring_in_data[3:0];
                 end
-                4'd2: access_addr          <= ring_in_data;
-                4'd3: access_wdata[7:0]    <= ring_in_data;
-                4'd4: access_wdata[15:8]   <= ring_in_data;
-                4'd5: access_wdata[23:16]  <= ring_in_data;
-                4'd6: access_wdata[31:24]  <= ring_in_data;
+                4'd2: frame_addr         <= ring_in_data;
+                4'd3: frame_wdata[7:0]   <= ring_in_data;
+                4'd4: frame_wdata[15:8]  <= ring_in_data;
+                4'd5: frame_wdata[23:16] <= ring_in_data;
+                4'd6: frame_wdata[31:24] <= ring_in_data;
                 default: begin
                 end
             endcase
         end
     end
 
-    // status of an executed frame
+    // Load the held request only at launch. The core side reads it after the
+    // request toggle, and the frame of the next access may arrive while the
+    // previous one is still in flight.
+    always @(posedge clk) begin
+        if (launch) begin
+            access_write  <= frame_write;
+            access_target <= frame_target;
+            access_addr   <= frame_addr;
+            access_wdata  <= frame_wdata;
+        end
+    end
+
+    // Judge an access at its status byte with the live handshake state, so a
+    // core reset during the frame or a completion after its first byte counts.
+    // A fetch reports the state taken at byte 2, ahead of its data bytes.
     always @* begin
         if (fetch) begin
             if (!fetch_seen) begin
@@ -130,7 +143,7 @@ module bpd_ring_node (
             status = STATUS_BAD_TARGET;
         end else if (core_in_reset) begin
             status = STATUS_CORE_RESET;
-        end else if (busy_at_start) begin
+        end else if (access_busy) begin
             status = STATUS_BUSY;
         end else begin
             status = STATUS_ACCEPTED;
