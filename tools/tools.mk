@@ -14,6 +14,13 @@ synth_run = mkdir -p $4 && FLOW_ROOT=$(CURDIR) SYNTH_TOP=$1 SYNTH_FILES="$2" SYN
 pnr_run = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/build/$1 \
 	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $2 > $3 2>&1
 
+# Equivalence with the RTL: $(call equiv_run,top,design description,rtl files,netlist,synthesis hints,out,
+# outputs that only the layout drives,inputs held as name=value)
+EQUIV_BUDGET_S ?= 900
+equiv_run = FLOW_ROOT=$(CURDIR) EQUIV_TOP=$1 EQUIV_DESIGN=$(abspath $2) EQUIV_RTL="$(abspath $3)" \
+	EQUIV_NETLIST=$(abspath $4) EQUIV_HINTS=$(abspath $5) EQUIV_OUT=$6 EQUIV_REMOVED="$7" EQUIV_CONSTANTS="$8" \
+	EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) bash tools/equiv.sh
+
 # Settings that a stage's content stamp must cover
 TOOL_SETTINGS = $(SYNTH_TOOL) $(PNR_TOOL) $(SYNTH_EFFORT)
 
