@@ -3,10 +3,15 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
+SIGNOFF_CORES ?= 3
 
 LEVELS := bpd_partition bpd_cluster
 
-.PHONY: all model cases cases-check bench early ci signoff clean
+# Sign-off function checks that CI runs on the sources of each level
+CI_FUNCTION_CHECKS = lock,design,bench
+
+.PHONY: all model cases cases-check bench function early ci signoff clean
+.PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level)) equiv-bpd_partition
 
 all: place
 
@@ -32,6 +37,65 @@ bench:
 	done
 
 include flow.mk
+
+# Function checks of one level, as CI runs them
+function: $(foreach level,$(LEVELS),function-$(level))
+
+$(foreach level,$(LEVELS),function-$(level)): function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.function
+
+# Constraints and taps of the placed levels, before routing
+early: $(foreach level,$(LEVELS),early-$(level))
+
+early-bpd_partition: $(PART)/place/bpd_partition.odb
+	$(SIGNOFF) run signoff/bpd_partition.toml --early $(PART)/place/bpd_partition.def -j $(SIGNOFF_CORES)
+
+early-bpd_cluster: $(TOP)/place/bpd_cluster.odb
+	$(SIGNOFF) run signoff/bpd_cluster.toml --early $(TOP)/place/bpd_cluster.def -j $(SIGNOFF_CORES)
+
+# Equivalence of the placed partition, chains stitched, with its RTL
+# Scan shift is held off, and the scan outputs, which the RTL ties to 0, are
+# left out of both sides.
+PART_NETLIST := $(PART)/place/bpd_partition.v
+PART_HINTS := $(PART)/synth/hints
+
+equiv-bpd_partition: $(PART)/place/bpd_partition.odb
+	$(call equiv_run,bpd_partition,designs/bpd_partition.json,$(RTL),$(PART_NETLIST),$(PART_HINTS),$(PART)/equiv,scan_out,scan_en=0)
+
+# Continuous integration
+# Each step runs in a make of its own with its log in build/ci. Steps that
+# need no layout run beside the flow; the checks of a placed level wait for
+# its placement, and are not run if it failed.
+CI_LOGS := build/ci
+CI_JOBS ?= 6
+CI_STEPS := tools-check model cases-check $(foreach level,$(LEVELS),function-$(level)) \
+	place-bpd_partition place-bpd_cluster equiv-bpd_partition early-bpd_partition early-bpd_cluster check-floorplan
+
+ci:
+	rm -rf $(CI_LOGS)
+	mkdir -p $(CI_LOGS)
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $(addprefix ci-,$(CI_STEPS)) || true
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  result="not run"; seconds=-; \
+	  [ -f $(CI_LOGS)/$$step.result ] && read result seconds < $(CI_LOGS)/$$step.result; \
+	  printf "ci: %-24s %-8s %6s s\n" $$step "$$result" $$seconds; \
+	  if [ "$$result" = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-place-bpd_cluster: ci-place-bpd_partition
+ci-equiv-bpd_partition ci-early-bpd_partition: ci-place-bpd_partition
+ci-early-bpd_cluster ci-check-floorplan: ci-place-bpd_cluster
+
+.PHONY: $(addprefix ci-,$(CI_STEPS))
+$(addprefix ci-,$(CI_STEPS)): ci-%:
+	@start=$$(date +%s); echo "ci: $* started"; \
+	if $(MAKE) --no-print-directory $* > $(CI_LOGS)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	seconds=$$(($$(date +%s) - start)); echo "$$result $$seconds" > $(CI_LOGS)/$*.result; \
+	echo "ci: $* $$result in $$seconds s"; \
+	if [ $$result != pass ]; then tail -n 12 $(CI_LOGS)/$*.log | sed 's/^/    /'; exit 1; fi
 
 clean:
 	rm -rf build/*

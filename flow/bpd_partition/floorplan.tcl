@@ -14,6 +14,9 @@ set site [[lindex [$db getLibs] 0] findSite $kit_site]
 set site_width [expr {[$site getWidth] / double($units)}]
 set row_height [expr {[$site getHeight] / double($units)}]
 
+# Check the constraints before the scan swap leaves the scan inputs open
+flow_check_constraints floorplan
+
 # Collect the banks by role
 set macros [dict create]
 dict for {role query} $macro_paths {
@@ -130,6 +133,9 @@ foreach {left right top} $channels {
     odb::dbBlockage_create $chip {*}$box
 }
 
+# Check the banks against the core and each other's halos
+flow_check_macros
+
 # Swap in the scan flops and put every clock gate's test input on scan_en
 scan_swap $scan_exclude scan_en
 scan_connect_gates scan_en
@@ -163,6 +169,9 @@ place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
 
 # Power grid
 source $root/flow/bpd_partition/pdn.tcl
+
+# Stop at a loose supply pin
+flow_check_supplies floorplan
 
 flow_report floorplan
 flow_save floorplan

@@ -25,8 +25,15 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -skip_vt_swap
 detailed_placement
-check_placement -verbose
 estimate_parasitics -placement
+
+# Stop at an illegal cell or macro, a loose supply pin or a constraint gap
+puts "guard placement: every cell legal on its row and site"
+check_placement -verbose
+puts "guard placement: pass"
+flow_check_macros
+flow_check_supplies place
+flow_check_constraints place
 
 flow_report place
 flow_save place

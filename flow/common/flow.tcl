@@ -9,9 +9,19 @@ proc flow_read_views {{corner SS}} {
 }
 
 # Constraints, wire values and barred cells of every stage
+# The timer only warns where a constraint names nothing that exists, and the
+# constraint is then dropped, so such a warning stops the stage.
 proc flow_constrain {} {
     global flow_sdc kit_rc kit_dont_use
-    read_sdc $flow_sdc
+    utl::teeStringBegin
+    set failed [catch {read_sdc $flow_sdc} message]
+    set log [utl::teeStringEnd]
+    if {$failed} { error $message }
+    set misses [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing|matches nothing|is empty).*$} $log]
+    if {[llength $misses]} {
+        error "guard sdc: FAIL, [llength $misses] warnings of names in [file tail $flow_sdc] that match nothing"
+    }
+    puts "guard sdc: pass, every object that [file tail $flow_sdc] names exists"
     source $kit_rc
     set_dont_use $kit_dont_use
 }
@@ -124,4 +134,98 @@ proc flow_report {stage} {
     set in [open $dir/summary.txt]
     puts [read $in]
     close $in
+}
+
+# Guards of the stages
+# Each prints what it checks, and stops the stage where it finds a fault.
+
+# Stop at unconstrained endpoints, unclocked registers and other gaps
+proc flow_check_constraints {stage} {
+    global build
+    puts "guard constraints: endpoints, register clocks, port delays and loops in $stage"
+    if {![check_setup]} {
+        file mkdir $build/$stage/reports
+        check_setup -verbose > $build/$stage/reports/check_setup.txt
+        error "guard constraints: FAIL, see $stage/reports/check_setup.txt"
+    }
+    puts "guard constraints: pass"
+}
+
+# Stop at a macro that is unplaced, outside the core or inside another's halo
+proc flow_check_macros {} {
+    set chip [ord::get_db_block]
+    set units [expr {double([$chip getDbUnitsPerMicron])}]
+    set core [$chip getCoreArea]
+    set macros {}
+    foreach inst [$chip getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+    }
+    puts "guard macros: [llength $macros] macros placed, inside the core and clear of each other's halos"
+
+    # Each macro's box, and its box grown by its halo
+    set faults {}
+    set boxes {}
+    foreach macro $macros {
+        set box [$macro getBBox]
+        set name [$macro getName]
+        if {![$macro isPlaced]} { lappend faults "$name is not placed" }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults [format "%s at %.3f %.3f lies outside the core" $name \
+                [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+        }
+        set grow {0 0 0 0}
+        set halo [$macro getHalo]
+        if {$halo ne "NULL"} { set grow [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] }
+        lassign $grow left bottom right top
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+            [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+    }
+
+    # Look for a macro that reaches into another's halo
+    foreach first $boxes {
+        lassign $first name - - - - left bottom right top
+        foreach second $boxes {
+            lassign $second other x0 y0 x1 y1
+            if {$other ne $name && $x1 > $left && $x0 < $right && $y1 > $bottom && $y0 < $top} {
+                lappend faults "$other overlaps $name or its halo"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        foreach fault [lrange $faults 0 9] { puts "    $fault" }
+        error "guard macros: FAIL, [llength $faults] fault(s)"
+    }
+    puts "guard macros: pass"
+}
+
+# Stop at a supply pin on no net or on the wrong one, and at a grid in pieces
+proc flow_check_supplies {{stage place}} {
+    set chip [ord::get_db_block]
+    set faults {}
+    set count 0
+    foreach inst [$chip getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            incr count
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            } elseif {[$net getSigType] ne $type} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] ($type) is on [$net getName]"
+            }
+        }
+    }
+    puts "guard supplies: $count supply pins on their nets, and every shape of VDD and VSS joined"
+    if {[llength $faults]} {
+        foreach fault [lrange $faults 0 9] { puts "    $fault" }
+        error "guard supplies: FAIL, [llength $faults] supply pin(s) off their nets"
+    }
+    set options [expr {$stage eq "floorplan" ? "-floorplanning" : ""}]
+    foreach net {VDD VSS} {
+        if {![check_power_grid -net $net {*}$options]} { error "guard supplies: FAIL, the $net grid is in pieces" }
+    }
+    puts "guard supplies: pass"
 }
