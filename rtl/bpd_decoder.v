@@ -140,14 +140,18 @@ module bpd_decoder (
         end
     endfunction
 
-    // message of edge e from a compressed lane word
+    // Message of edge e from a compressed lane word, in ones' complement: a
+    // negative message is held as its magnitude inverted, and every sum adds
+    // the sign bit back as a carry.
     function [5:0] message_value;
         input [20:0] message;
         input [2:0]  edge_index;
         reg   [4:0]  magnitude;
+        reg          negative;
         begin
             magnitude = (message[12:10] == edge_index) ? message[9:5] : message[4:0];
-            message_value = message[13 + edge_index] ? (6'd0 - {1'b0, magnitude}) : {1'b0, magnitude};
+            negative = message[13 + edge_index];
+            message_value = {negative, magnitude ^ {5{negative}}};
         end
     endfunction
 
@@ -155,7 +159,6 @@ module bpd_decoder (
     genvar k;
     genvar q;
 
-    // ------------------------------------------------------------------
     // IS: read addresses
 
     wire [2:0] is_round = row_round(issue_row);
@@ -204,7 +207,6 @@ module bpd_decoder (
         rd_row <= issue_row;
     end
 
-    // ------------------------------------------------------------------
     // RD: bank words to the lanes
 
     reg  [719:0] round5;
@@ -232,7 +234,14 @@ module bpd_decoder (
 
     generate
         for (k = 0; k < 8; k = k + 1) begin : g_prior
-            wire [7:0] prior = (k < 6) ? cfg_lambda_d : cfg_lambda_m;
+            wire [7:0] prior;
+
+            if (k < 6) begin : g_data
+                assign prior = cfg_lambda_d;
+            end else begin : g_meas
+                assign prior = cfg_lambda_m;
+            end
+
             for (j = 0; j < 6; j = j + 1) begin : g_element
                 assign post_words[60*k + 10*j +: 10] = rd_first ? {2'b00, prior} : read_words[60*k + 10*j +: 10];
             end
@@ -277,7 +286,7 @@ module bpd_decoder (
 
     wire [CHECK_LANES-1:0]    lane_unsat;
     wire [21*CHECK_LANES-1:0] lane_new;
-    wire [21*CHECK_LANES-1:0] lane_old;
+    wire [48*CHECK_LANES-1:0] lane_old;
 
     generate
         for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_lane
@@ -297,23 +306,120 @@ module bpd_decoder (
                 .rd_m1_present (rd_m1_present),
                 .rd_det        (rd_det[j]),
                 .offset        (cfg_offset),
+                .rd_old        (lane_old[48*j +: 48]),
                 .mn_unsat      (lane_unsat[j]),
-                .ac_new        (lane_new[21*j +: 21]),
-                .ac_old        (lane_old[21*j +: 21])
+                .ac_new        (lane_new[21*j +: 21])
             );
         end
     endgenerate
 
-    // ------------------------------------------------------------------
+    // Old message sums are taken here in RD, where the lanes have the old
+    // messages, and leave only B - old sum (the memory term) to carry to AC.
+    wire [215:0] bank_old;
+
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : g_old_rotate
+            wire [35:0] by_lane;
+
+            for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_lane
+                assign by_lane[6*j +: 6] = lane_old[48*j + 6*k +: 6];
+            end
+
+            bpd_rotate #(
+                .WIDTH   (6),
+                .ROT_X   (edge_field(ROTATE_X, k)),
+                .ROT_Z   (edge_field(ROTATE_Z, k)),
+                .INVERSE (1)
+            ) u_rotate (
+                .code_type (code_type),
+                .word_in   (by_lane),
+                .word_out  (bank_old[36*k +: 36])
+            );
+        end
+    endgenerate
+
+    wire [431:0] rd_memory;
+    wire [2:0]   left_old_done;
+    wire [11:0]  left_old_col;
+    wire [143:0] left_old_sum;
+    wire [2:0]   right_old_done;
+    wire [11:0]  right_old_col;
+    wire [143:0] right_old_sum;
+
+    bpd_partials #(
+        .OFFSETS_X (OFFSET_X[11:0]),
+        .OFFSETS_Z (OFFSET_Z[11:0])
+    ) u_old_sums_l (
+        .clk         (clk),
+        .code_type   (code_type),
+        .row_valid   (rd_valid),
+        .row_index   (rd_index),
+        .messages    (bank_old[0 +: 108]),
+        .post_b      (rd_post_b[0 +: 162]),
+        .done_valid  (left_old_done),
+        .done_col    (left_old_col),
+        .done_sum    (left_old_sum),
+        .done_memory (rd_memory[0 +: 162])
+    );
+
+    bpd_partials #(
+        .OFFSETS_X (OFFSET_X[23:12]),
+        .OFFSETS_Z (OFFSET_Z[23:12])
+    ) u_old_sums_r (
+        .clk         (clk),
+        .code_type   (code_type),
+        .row_valid   (rd_valid),
+        .row_index   (rd_index),
+        .messages    (bank_old[108 +: 108]),
+        .post_b      (rd_post_b[162 +: 162]),
+        .done_valid  (right_old_done),
+        .done_col    (right_old_col),
+        .done_sum    (right_old_sum),
+        .done_memory (rd_memory[162 +: 162])
+    );
+
+    // M0 old messages wait 12 rows for the M1 read, in consecutive cycles as the rows come
+    wire [35:0]  m0_old;
+    wire [35:0]  m1_old;
+    reg  [431:0] old_line;
+
+    generate
+        for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_meas_old
+            assign m0_old[6*j +: 6] = lane_old[48*j + 36 +: 6];
+            assign m1_old[6*j +: 6] = lane_old[48*j + 42 +: 6];
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        old_line <= {old_line[395:0], m0_old};
+    end
+
+    // memory terms of m(r-1), and of round 5 or m(-1)
+    wire        rd_round5 = (rd_round == 3'd5);
+    wire [53:0] meas_post_b = rd_post_b[54*7 +: 54];
+    wire [53:0] extra_post_b = rd_round5 ? rd_post_b[54*6 +: 54] : rd_post_b[54*7 +: 54];
+
+    generate
+        for (j = 0; j < 6; j = j + 1) begin : g_meas_memory
+            wire [5:0] early = old_line[396 + 6*j +: 6];
+            wire [5:0] late = m1_old[6*j +: 6];
+            wire [5:0] single = rd_round5 ? m0_old[6*j +: 6] : m1_old[6*j +: 6];
+
+            assign rd_memory[324 + 9*j +: 9] = meas_post_b[9*j +: 9] - {{3{early[5]}}, early} - {{3{late[5]}}, late}
+                                             - {8'd0, early[5]} - {8'd0, late[5]};
+            assign rd_memory[378 + 9*j +: 9] = extra_post_b[9*j +: 9] - {{3{single[5]}}, single} - {8'd0, single[5]};
+        end
+    endgenerate
+
     // MN and MS: row state beside the lanes
 
     reg         mn_test_valid;
     reg         mn_valid;
     reg         ms_valid;
     reg         ac_valid;
-    reg [431:0] mn_post_b;
-    reg [431:0] ms_post_b;
-    reg [431:0] ac_post_b;
+    reg [431:0] mn_memory;
+    reg [431:0] ms_memory;
+    reg [431:0] ac_memory;
     reg [2:0]   mn_round;
     reg [2:0]   ms_round;
     reg [2:0]   ac_round;
@@ -346,9 +452,9 @@ module bpd_decoder (
     end
 
     always @(posedge clk) begin
-        mn_post_b <= rd_post_b;
-        ms_post_b <= mn_post_b;
-        ac_post_b <= ms_post_b;
+        mn_memory <= rd_memory;
+        ms_memory <= mn_memory;
+        ac_memory <= ms_memory;
         mn_round <= rd_round;
         ms_round <= mn_round;
         ac_round <= ms_round;
@@ -369,7 +475,6 @@ module bpd_decoder (
     assign test_valid = mn_test_valid;
     assign test_unsat = mn_test_valid & (|lane_unsat);
 
-    // ------------------------------------------------------------------
     // AC: messages to the banks, inverse rotation, partial sums
 
     generate
@@ -378,83 +483,85 @@ module bpd_decoder (
         end
     endgenerate
 
-    // {new, old} of lane j, edge k at 96j + 12k
-    wire [96*CHECK_LANES-1:0] lane_values;
+    // new message of lane j, edge k at 48j + 6k
+    wire [48*CHECK_LANES-1:0] lane_values;
 
     generate
         for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_values
             for (k = 0; k < 8; k = k + 1) begin : g_edge
                 localparam [2:0] EDGE = k;
-                assign lane_values[96*j + 12*k +: 12] = {message_value(lane_new[21*j +: 21], EDGE),
-                                                         message_value(lane_old[21*j +: 21], EDGE)};
+                assign lane_values[48*j + 6*k +: 6] = message_value(lane_new[21*j +: 21], EDGE);
             end
         end
     endgenerate
 
     // data edges back to column order
-    wire [431:0] bank_messages;
+    wire [215:0] bank_new;
 
     generate
-        for (k = 0; k < 6; k = k + 1) begin : g_inverse_rotate
-            wire [71:0] by_lane;
+        for (k = 0; k < 6; k = k + 1) begin : g_new_rotate
+            wire [35:0] by_lane;
 
             for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_lane
-                assign by_lane[12*j +: 12] = lane_values[96*j + 12*k +: 12];
+                assign by_lane[6*j +: 6] = lane_values[48*j + 6*k +: 6];
             end
 
             bpd_rotate #(
-                .WIDTH   (12),
+                .WIDTH   (6),
                 .ROT_X   (edge_field(ROTATE_X, k)),
                 .ROT_Z   (edge_field(ROTATE_Z, k)),
                 .INVERSE (1)
             ) u_rotate (
                 .code_type (code_type),
                 .word_in   (by_lane),
-                .word_out  (bank_messages[72*k +: 72])
+                .word_out  (bank_new[36*k +: 36])
             );
         end
     endgenerate
 
     wire [2:0]   left_done;
     wire [11:0]  left_col;
-    wire [161:0] left_memory;
     wire [143:0] left_sum_new;
     wire [2:0]   right_done;
     wire [11:0]  right_col;
-    wire [161:0] right_memory;
     wire [143:0] right_sum_new;
+    wire [323:0] new_memory;
 
     bpd_partials #(
         .OFFSETS_X (OFFSET_X[11:0]),
         .OFFSETS_Z (OFFSET_Z[11:0])
-    ) u_partials_l (
+    ) u_new_sums_l (
         .clk         (clk),
         .code_type   (code_type),
-        .ac_valid    (ac_valid),
-        .ac_index    (ac_index),
-        .ac_messages (bank_messages[0 +: 216]),
-        .ac_post_b   (ac_post_b[0 +: 162]),
-        .done_valid   (left_done),
-        .done_col     (left_col),
-        .done_memory  (left_memory),
-        .done_sum_new (left_sum_new)
+        .row_valid   (ac_valid),
+        .row_index   (ac_index),
+        .messages    (bank_new[0 +: 108]),
+        .post_b      (162'd0),
+        .done_valid  (left_done),
+        .done_col    (left_col),
+        .done_sum    (left_sum_new),
+        .done_memory (new_memory[0 +: 162])
     );
 
     bpd_partials #(
         .OFFSETS_X (OFFSET_X[23:12]),
         .OFFSETS_Z (OFFSET_Z[23:12])
-    ) u_partials_r (
+    ) u_new_sums_r (
         .clk         (clk),
         .code_type   (code_type),
-        .ac_valid    (ac_valid),
-        .ac_index    (ac_index),
-        .ac_messages (bank_messages[216 +: 216]),
-        .ac_post_b   (ac_post_b[162 +: 162]),
-        .done_valid   (right_done),
-        .done_col     (right_col),
-        .done_memory  (right_memory),
-        .done_sum_new (right_sum_new)
+        .row_valid   (ac_valid),
+        .row_index   (ac_index),
+        .messages    (bank_new[108 +: 108]),
+        .post_b      (162'd0),
+        .done_valid  (right_done),
+        .done_col    (right_col),
+        .done_sum    (right_sum_new),
+        .done_memory (new_memory[162 +: 162])
     );
+
+    // the old sums' slots and columns repeat those of the new sums
+    wire unused_sum_outputs = &{1'b0, left_old_done, left_old_col, left_old_sum, right_old_done, right_old_col,
+                                  right_old_sum, new_memory};
 
     // queue entry: {new sums, memory terms, parity, col, round}
     wire [329:0] left_entries;
@@ -462,81 +569,79 @@ module bpd_decoder (
 
     generate
         for (q = 0; q < 3; q = q + 1) begin : g_queue_slot
-            assign left_entries[110*q +: 110] = {left_sum_new[48*q +: 48], left_memory[54*q +: 54], ac_parity,
+            assign left_entries[110*q +: 110] = {left_sum_new[48*q +: 48], ac_memory[54*q +: 54], ac_parity,
                                                  left_col[4*q +: 4], ac_round};
-            assign right_entries[110*q +: 110] = {right_sum_new[48*q +: 48], right_memory[54*q +: 54], ac_parity,
+            assign right_entries[110*q +: 110] = {right_sum_new[48*q +: 48], ac_memory[162 + 54*q +: 54], ac_parity,
                                                   right_col[4*q +: 4], ac_round};
         end
     endgenerate
 
     wire         left_head_valid;
-    wire [109:0] left_head;
+    wire [101:0] left_head;
+    wire [7:0]   left_head_meta;
     wire         right_head_valid;
-    wire [109:0] right_head;
+    wire [101:0] right_head;
+    wire [7:0]   right_head_meta;
 
     bpd_write_queue #(
-        .WIDTH (110)
+        .WIDTH (110),
+        .META  (8)
     ) u_queue_l (
         .clk        (clk),
         .rst_n      (rst_n),
         .in_valid   (left_done),
         .in_data    (left_entries),
         .head_valid (left_head_valid),
-        .head_data  (left_head)
+        .head_data  (left_head),
+        .head_meta  (left_head_meta)
     );
 
     bpd_write_queue #(
-        .WIDTH (110)
+        .WIDTH (110),
+        .META  (8)
     ) u_queue_r (
         .clk        (clk),
         .rst_n      (rst_n),
         .in_valid   (right_done),
         .in_data    (right_entries),
         .head_valid (right_head_valid),
-        .head_data  (right_head)
+        .head_data  (right_head),
+        .head_meta  (right_head_meta)
     );
 
     // Measurement line: M0 messages wait 12 rows for the M1 read. Rows of a
-    // pass come in consecutive cycles, so the line shifts every cycle; what
+    // pass come in consecutive cycles, so the line shifts every cycle. What
     // it gives in rows 0 to 11 is never used.
-    wire [71:0] m0_values;
-    wire [71:0] m1_values;
-    reg  [863:0] meas_line;
+    wire [35:0]  m0_new;
+    wire [35:0]  m1_new;
+    reg  [431:0] new_line;
 
     generate
-        for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_meas_values
-            assign m0_values[12*j +: 12] = lane_values[96*j + 72 +: 12];
-            assign m1_values[12*j +: 12] = lane_values[96*j + 84 +: 12];
+        for (j = 0; j < CHECK_LANES; j = j + 1) begin : g_meas_new
+            assign m0_new[6*j +: 6] = lane_values[48*j + 36 +: 6];
+            assign m1_new[6*j +: 6] = lane_values[48*j + 42 +: 6];
         end
     endgenerate
 
     always @(posedge clk) begin
-        meas_line <= {meas_line[791:0], m0_values};
+        new_line <= {new_line[395:0], m0_new};
     end
 
-    wire [71:0] m0_delayed = meas_line[792 +: 72];
-
-    // m(r-1) completes at its M1 read; round 5 and m(-1) at their only read
+    // m(r-1) completes at its M1 read, round 5 and m(-1) at their only read
     wire        extra_round5 = (ac_round == 3'd5);
     wire        meas_take = ac_valid & (ac_round != 3'd0);
     wire        extra_take = ac_valid & (extra_round5 | ((ac_round == 3'd0) & ac_window0));
-    wire [53:0] meas_post_b = ac_post_b[54*7 +: 54];
-    wire [53:0] extra_post_b = extra_round5 ? ac_post_b[54*6 +: 54] : ac_post_b[54*7 +: 54];
-    wire [53:0] meas_memory;
     wire [47:0] meas_sum_new;
-    wire [53:0] extra_memory;
     wire [47:0] extra_sum_new;
 
     generate
         for (j = 0; j < 6; j = j + 1) begin : g_meas_sums
-            wire [11:0] early = m0_delayed[12*j +: 12];
-            wire [11:0] late = m1_values[12*j +: 12];
-            wire [11:0] single = extra_round5 ? m0_values[12*j +: 12] : m1_values[12*j +: 12];
+            wire [5:0] early = new_line[396 + 6*j +: 6];
+            wire [5:0] late = m1_new[6*j +: 6];
+            wire [5:0] single = extra_round5 ? m0_new[6*j +: 6] : m1_new[6*j +: 6];
 
-            assign meas_memory[9*j +: 9] = meas_post_b[9*j +: 9] - {{3{early[5]}}, early[5:0]} - {{3{late[5]}}, late[5:0]};
-            assign meas_sum_new[8*j +: 8] = {{2{early[11]}}, early[11:6]} + {{2{late[11]}}, late[11:6]};
-            assign extra_memory[9*j +: 9] = extra_post_b[9*j +: 9] - {{3{single[5]}}, single[5:0]};
-            assign extra_sum_new[8*j +: 8] = {{2{single[11]}}, single[11:6]};
+            assign meas_sum_new[8*j +: 8] = {{2{early[5]}}, early} + {{2{late[5]}}, late} + {7'd0, early[5]} + {7'd0, late[5]};
+            assign extra_sum_new[8*j +: 8] = {{2{single[5]}}, single} + {7'd0, single[5]};
         end
     endgenerate
 
@@ -567,16 +672,15 @@ module bpd_decoder (
         meas_v1_round <= ac_round - 3'd1;
         meas_v1_col <= ac_index;
         meas_v1_parity <= ac_parity;
-        meas_v1_memory <= meas_memory;
+        meas_v1_memory <= ac_memory[324 +: 54];
         meas_v1_sum_new <= meas_sum_new;
         extra_v1_round <= extra_round5 ? 3'd5 : 3'd7;
         extra_v1_col <= ac_index;
         extra_v1_parity <= ac_parity;
-        extra_v1_memory <= extra_memory;
+        extra_v1_memory <= ac_memory[378 +: 54];
         extra_v1_sum_new <= extra_sum_new;
     end
 
-    // ------------------------------------------------------------------
     // V1 and V2
 
     wire        left_v2_valid;
@@ -626,12 +730,12 @@ module bpd_decoder (
         .clk           (clk),
         .rst_n         (rst_n),
         .v1_valid      (left_head_valid),
-        .v1_round      (left_head[2:0]),
-        .v1_col        (left_head[6:3]),
-        .v1_parity     (left_head[7]),
-        .v1_var_base   (column_base(BASE_LEFT, left_head[2:0], left_head[6:3])),
-        .v1_memory     (left_head[61:8]),
-        .v1_sum_new    (left_head[109:62]),
+        .v1_round      (left_head_meta[2:0]),
+        .v1_col        (left_head_meta[6:3]),
+        .v1_parity     (left_head_meta[7]),
+        .v1_var_base   (column_base(BASE_LEFT, left_head_meta[2:0], left_head_meta[6:3])),
+        .v1_memory     (left_head[53:0]),
+        .v1_sum_new    (left_head[101:54]),
         .lambda        (cfg_lambda_d),
         .strength0     (cfg_strength0),
         .strength_base (cfg_base),
@@ -653,12 +757,12 @@ module bpd_decoder (
         .clk           (clk),
         .rst_n         (rst_n),
         .v1_valid      (right_head_valid),
-        .v1_round      (right_head[2:0]),
-        .v1_col        (right_head[6:3]),
-        .v1_parity     (right_head[7]),
-        .v1_var_base   (column_base(BASE_RIGHT, right_head[2:0], right_head[6:3])),
-        .v1_memory     (right_head[61:8]),
-        .v1_sum_new    (right_head[109:62]),
+        .v1_round      (right_head_meta[2:0]),
+        .v1_col        (right_head_meta[6:3]),
+        .v1_parity     (right_head_meta[7]),
+        .v1_var_base   (column_base(BASE_RIGHT, right_head_meta[2:0], right_head_meta[6:3])),
+        .v1_memory     (right_head[53:0]),
+        .v1_sum_new    (right_head[101:54]),
         .lambda        (cfg_lambda_d),
         .strength0     (cfg_strength0),
         .strength_base (cfg_base),
@@ -728,7 +832,6 @@ module bpd_decoder (
         .v2_entries    (extra_v2_entries)
     );
 
-    // ------------------------------------------------------------------
     // V2: bank writes
 
     generate
@@ -745,7 +848,8 @@ module bpd_decoder (
         end
     endgenerate
 
-    // M1 takes m(-1) from the extra unit in rows 0 to 11, never in the same cycle as a measurement column
+    // M1 takes m(-1) from the extra unit in rows 0 to 11, which never write
+    // in the same cycle as a measurement column.
     wire extra_m1_write = extra_v2_valid & extra_v2_round[1];
     wire round5_write = extra_v2_valid & ~extra_v2_round[1];
 
@@ -767,7 +871,6 @@ module bpd_decoder (
         end
     endgenerate
 
-    // ------------------------------------------------------------------
     // banks
 
     bpd_sram_2p_128x64 u_post_a1 (
@@ -880,7 +983,6 @@ module bpd_decoder (
         .wdata (message_wdata[64*2 +: 64])
     );
 
-    // ------------------------------------------------------------------
     // outputs
 
     assign done_l_valid = left_v2_valid;
@@ -904,8 +1006,8 @@ module bpd_decoder (
     assign done_x_dec = extra_v2_valid ? extra_v2_dec : 6'd0;
     assign done_x_parity = extra_v2_valid & extra_v2_parity;
 
-    // Both iterations can write in one cycle near their boundary; the
-    // parity given is then the older one's, whose columns are of round 3 or later.
+    // Two iterations can write in one cycle near their boundary. The parity
+    // given is then that of the older one, whose columns are of round 3 or later.
     wire left_late = left_v2_valid & (left_v2_round >= 3'd3);
     wire right_late = right_v2_valid & (right_v2_round >= 3'd3);
     wire meas_late = meas_v2_valid & (meas_v2_round >= 3'd3);

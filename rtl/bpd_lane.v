@@ -12,12 +12,14 @@ module bpd_lane (
 
     input  wire [2:0]  offset,
 
+    // RD: old messages of edges A1 to M1 in ones' complement, the sign to be added as a carry
+    output wire [47:0] rd_old,
+
     // MN: satisfying test of the stored decisions
     output reg         mn_unsat,
 
-    // AC: new and old compressed messages
-    output reg  [20:0] ac_new,
-    output reg  [20:0] ac_old
+    // AC: new compressed message
+    output reg  [20:0] ac_new
 );
 
     // pair of sorted magnitudes: {idx, min2, min1}
@@ -79,10 +81,13 @@ module bpd_lane (
             wire [8:0] post = rd_post[10*e +: 9];
             wire       dec = rd_post[10*e + 9];
 
-            // nu = B - mu(t-1)
+            // nu = B - mu(t-1), subtracting the magnitude by inversion and carry
             wire [4:0] old_mag = (old_message[12:10] == EDGE) ? old_message[9:5] : old_message[4:0];
-            wire [9:0] old_term = old_message[13+e] ? {5'd0, old_mag} : (10'd0 - {5'd0, old_mag});
-            wire [9:0] nu = {post[8], post} + old_term;
+            wire       add_mag = old_message[13+e];
+            wire [9:0] old_term = {{5{~add_mag}}, old_mag ^ {5{~add_mag}}};
+            wire [9:0] nu = {post[8], post} + old_term + {9'd0, ~add_mag};
+
+            assign rd_old[6*e +: 6] = {add_mag, old_mag ^ {5{add_mag}}};
 
             // min(|nu|, 63): only six bits need negating below the limit
             wire       nu_over = nu[9] ? ((nu[8:6] != 3'b111) | (nu[5:0] == 6'd0)) : (nu[8:6] != 3'b000);
@@ -106,14 +111,12 @@ module bpd_lane (
     reg [47:0] mn_mag;
     reg [7:0]  mn_sign;
     reg        mn_parity;
-    reg [20:0] mn_old;
 
     always @(posedge clk) begin
         mn_mag <= rd_mag;
         mn_sign <= rd_sign;
         mn_parity <= rd_det ^ (^rd_sign);
         mn_unsat <= rd_det ^ (^rd_dec);
-        mn_old <= old_message;
     end
 
     // MN: min1, min2 and idx over the eight edges
@@ -130,20 +133,17 @@ module bpd_lane (
     reg [5:0]  ms_min2;
     reg [2:0]  ms_idx;
     reg [7:0]  ms_sign;
-    reg [20:0] ms_old;
 
     always @(posedge clk) begin
         ms_min1 <= octet[5:0];
         ms_min2 <= octet[11:6];
         ms_idx <= octet[14:12];
         ms_sign <= mn_sign ^ {8{mn_parity}};
-        ms_old <= mn_old;
     end
 
     // MS: compressed new message
     always @(posedge clk) begin
         ac_new <= {ms_sign, ms_idx, offset_out(ms_min2, offset), offset_out(ms_min1, offset)};
-        ac_old <= ms_old;
     end
 
 endmodule

@@ -7,20 +7,21 @@ module bpd_partials #(
     input  wire         clk,
     input  wire         code_type,
 
-    // AC: this row's messages of the block's three banks, in column order
-    input  wire         ac_valid,
-    input  wire [3:0]   ac_index,
-    input  wire [215:0] ac_messages,
-    input  wire [161:0] ac_post_b,
+    // this row's messages of the block's three banks, in column order, in
+    // ones' complement with the sign as the carry to add, and their B
+    input  wire         row_valid,
+    input  wire [3:0]   row_index,
+    input  wire [107:0] messages,
+    input  wire [161:0] post_b,
 
-    // completed columns, up to three a row: memory terms B - old sum and new sums
+    // completed columns, up to three a row: message sums and B less the sum
     output wire [2:0]   done_valid,
     output wire [11:0]  done_col,
-    output wire [161:0] done_memory,
-    output wire [143:0] done_sum_new
+    output wire [143:0] done_sum,
+    output wire [161:0] done_memory
 );
 
-    // Ring position p holds the partial sums of column (row + p) mod 12 and
+    // Ring position p holds the partial sum of column (row + p) mod 12 and
     // shifts down by one every cycle, so bank k always meets its column at
     // position offset_k. The rows of a pass come in consecutive cycles, and
     // no sum is carried from one round to the next, so the ring shifts
@@ -60,8 +61,10 @@ module bpd_partials #(
         integer       read_row;
         integer       earliest;
         integer       latest;
+        reg           touched;
         begin
             read_mask = 16'd0;
+            touched = (touch_mask(offsets, position) != 3'd0);
             for (row = 0; row < 12; row = row + 1) begin
                 column = (row + position) % 12;
                 earliest = 12;
@@ -75,7 +78,7 @@ module bpd_partials #(
                         latest = read_row;
                     end
                 end
-                if (touch_mask(offsets, position) != 3'd0) begin
+                if (touched) begin
                     if (want_last != 0) begin
                         read_mask[row] = (row == latest);
                     end else begin
@@ -86,39 +89,44 @@ module bpd_partials #(
         end
     endfunction
 
-    function integer count_ones;
+    function [3:0] count_ones;
         input [15:0] mask;
         integer      n;
         begin
-            count_ones = 0;
+            count_ones = 4'd0;
             for (n = 0; n < 16; n = n + 1) begin
-                count_ones = count_ones + mask[n];
+                count_ones = count_ones + {3'd0, mask[n]};
             end
         end
     endfunction
 
-    // position of output slot s: completing positions, most completions first
-    function integer slot_position;
-        input [11:0]  offsets;
-        input integer slot;
-        integer       p;
-        integer       q;
-        integer       rank;
-        integer       count_p;
-        integer       count_q;
+    // positions of output slots 0 to 2, most completions first, 12 for none
+    function [11:0] slot_positions;
+        input [11:0] offsets;
+        reg   [47:0] counts;
+        reg   [3:0]  here;
+        reg   [3:0]  there;
+        reg   [3:0]  position;
+        integer      p;
+        integer      q;
+        integer      rank;
         begin
-            slot_position = 12;
             for (p = 0; p < 12; p = p + 1) begin
-                count_p = count_ones(read_mask(offsets, p, 1));
+                counts[4*p +: 4] = count_ones(read_mask(offsets, p, 1));
+            end
+            slot_positions = {4'd12, 4'd12, 4'd12};
+            for (p = 0; p < 12; p = p + 1) begin
+                here = counts[4*p +: 4];
                 rank = 0;
                 for (q = 0; q < 12; q = q + 1) begin
-                    count_q = count_ones(read_mask(offsets, q, 1));
-                    if (count_q > 0 && (count_q > count_p || (count_q == count_p && q < p))) begin
+                    there = counts[4*q +: 4];
+                    if (there != 4'd0 && (there > here || (there == here && q < p))) begin
                         rank = rank + 1;
                     end
                 end
-                if (count_p > 0 && rank == slot) begin
-                    slot_position = p;
+                position = p[3:0];
+                if (here != 4'd0 && rank < 3) begin
+                    slot_positions[4*rank +: 4] = position;
                 end
             end
         end
@@ -183,11 +191,11 @@ module bpd_partials #(
         end
     endfunction
 
-    // A column meets its banks in the positions from the highest offset
-    // down to the lowest, so only that segment of the ring holds sums. A
-    // column whose reads wrap round the end of the round leaves its early
-    // partial sum at the lowest position in one of the first W rows, parks
-    // it, and takes it back at the highest position in the last W rows.
+    // A column meets its banks at the positions from the highest offset down
+    // to the lowest, so only that segment of the ring holds sums. A column
+    // whose reads wrap round the end of the round leaves its early sum at the
+    // lowest position in one of the first SPAN rows. That sum is parked and
+    // comes back at the highest position in the last SPAN rows.
     localparam integer LOW_X = low_offset(OFFSETS_X);
     localparam integer LOW_Z = low_offset(OFFSETS_Z);
     localparam integer SPAN_X = high_offset(OFFSETS_X) - LOW_X;
@@ -201,19 +209,19 @@ module bpd_partials #(
     localparam [31:0]  PARK_ROWS_X = SPAN_X;
     localparam [31:0]  PARK_ROWS_Z = SPAN_Z;
 
-    wire [1007:0] ring_next;
-    wire [1151:0] updated;
+    wire [503:0] ring_next;
+    wire [575:0] updated;
 
     // the eighth bit of a sum matters only where a column completes
     wire unused_partial_bits = &{1'b0, updated, ring_next};
 
-    // parked sums, by row within the first or last W rows
-    reg  [83:0] park [0:2];
+    // parked sums, by row within the first or last SPAN rows
+    reg  [41:0] park [0:2];
     wire [3:0]  park_rows = code_type ? PARK_ROWS_Z[3:0] : PARK_ROWS_X[3:0];
     wire [3:0]  unpark_from = code_type ? FIRST_UNPARK_Z[3:0] : FIRST_UNPARK_X[3:0];
-    wire [1:0]  unpark_index = ac_index[1:0] - unpark_from[1:0];
-    wire        unpark_rows = (ac_index >= unpark_from);
-    wire [83:0] unparked = (unpark_index == 2'd0) ? park[0] : ((unpark_index == 2'd1) ? park[1] : park[2]);
+    wire [1:0]  unpark_index = row_index[1:0] - unpark_from[1:0];
+    wire        unpark_rows = (row_index >= unpark_from);
+    wire [41:0] unparked = (unpark_index == 2'd0) ? park[0] : ((unpark_index == 2'd1) ? park[1] : park[2]);
 
     genvar p;
     genvar j;
@@ -230,28 +238,27 @@ module bpd_partials #(
             localparam integer PAIR_Z = bank_at(OFFSETS_Z, p, 1);
             localparam integer HELD = ((((p - LOW_X + 24) % 12) < SPAN_X) || (((p - LOW_Z + 24) % 12) < SPAN_Z)) ? 1 : 0;
 
-            wire [83:0] held;
+            wire [41:0] held;
 
             if (HELD != 0) begin : g_held
-                reg [83:0] ring;
+                reg [41:0] ring;
 
                 always @(posedge clk) begin
-                    ring <= ring_next[84*p +: 84];
+                    ring <= ring_next[42*p +: 42];
                 end
 
                 assign held = ring;
             end else begin : g_open
-                assign held = 84'd0;
+                assign held = 42'd0;
             end
 
             if (TOUCH_X == 3'd0 && TOUCH_Z == 3'd0) begin : g_pass
                 for (j = 0; j < 6; j = j + 1) begin : g_element
-                    wire [13:0] value = held[14*j +: 14];
-                    assign updated[96*p + 16*j +: 16] = {value[13], value[13:7], value[6], value[6:0]};
+                    assign updated[48*p + 8*j +: 8] = {held[7*j + 6], held[7*j +: 7]};
                 end
             end else begin : g_add
-                wire first = code_type ? FIRST_Z[ac_index] : FIRST_X[ac_index];
-                wire [83:0] carried;
+                wire first = code_type ? FIRST_Z[row_index] : FIRST_X[row_index];
+                wire [41:0] carried;
 
                 if (p == UNPARK_X && p == UNPARK_Z) begin : g_unpark_both
                     assign carried = unpark_rows ? unparked : held;
@@ -264,63 +271,61 @@ module bpd_partials #(
                 end
 
                 for (j = 0; j < 6; j = j + 1) begin : g_element
-                    wire [13:0] value = carried[14*j +: 14];
-                    wire [11:0] lead_x;
-                    wire [11:0] lead_z;
-                    wire [11:0] pair_x;
-                    wire [11:0] pair_z;
+                    wire [6:0] value = carried[7*j +: 7];
+                    wire [5:0] lead_x;
+                    wire [5:0] lead_z;
+                    wire [5:0] pair_x;
+                    wire [5:0] pair_z;
 
                     // messages of the banks at this position
                     if (LEAD_X < 3) begin : g_lead_x
-                        assign lead_x = ac_messages[72*LEAD_X + 12*j +: 12];
+                        assign lead_x = messages[36*LEAD_X + 6*j +: 6];
                     end else begin : g_no_lead_x
-                        assign lead_x = 12'd0;
+                        assign lead_x = 6'd0;
                     end
                     if (LEAD_Z < 3) begin : g_lead_z
-                        assign lead_z = ac_messages[72*LEAD_Z + 12*j +: 12];
+                        assign lead_z = messages[36*LEAD_Z + 6*j +: 6];
                     end else begin : g_no_lead_z
-                        assign lead_z = 12'd0;
+                        assign lead_z = 6'd0;
                     end
                     if (PAIR_X < 3) begin : g_pair_x
-                        assign pair_x = ac_messages[72*PAIR_X + 12*j +: 12];
+                        assign pair_x = messages[36*PAIR_X + 6*j +: 6];
                     end else begin : g_no_pair_x
-                        assign pair_x = 12'd0;
+                        assign pair_x = 6'd0;
                     end
                     if (PAIR_Z < 3) begin : g_pair_z
-                        assign pair_z = ac_messages[72*PAIR_Z + 12*j +: 12];
+                        assign pair_z = messages[36*PAIR_Z + 6*j +: 6];
                     end else begin : g_no_pair_z
-                        assign pair_z = 12'd0;
+                        assign pair_z = 6'd0;
                     end
 
-                    wire [11:0] lead = code_type ? lead_z : lead_x;
-                    wire [11:0] pair = code_type ? pair_z : pair_x;
+                    wire [5:0] lead = code_type ? lead_z : lead_x;
+                    wire [5:0] pair = code_type ? pair_z : pair_x;
 
-                    // {new, old}: start from zero at the column's first read
-                    wire [7:0] base_new = first ? 8'd0 : {value[13], value[13:7]};
-                    wire [7:0] base_old = first ? 8'd0 : {value[6], value[6:0]};
-                    wire [7:0] sum_new = base_new + {{2{lead[11]}}, lead[11:6]} + {{2{pair[11]}}, pair[11:6]};
-                    wire [7:0] sum_old = base_old + {{2{lead[5]}}, lead[5:0]} + {{2{pair[5]}}, pair[5:0]};
+                    // start from zero at the column's first read
+                    wire [7:0] base = first ? 8'd0 : {value[6], value};
+                    wire [7:0] sum = base + {{2{lead[5]}}, lead} + {{2{pair[5]}}, pair} + {7'd0, lead[5]} + {7'd0, pair[5]};
 
-                    assign updated[96*p + 16*j +: 16] = {sum_new, sum_old};
+                    assign updated[48*p + 8*j +: 8] = sum;
                 end
             end
 
             // shift: position p - 1 takes position p
             for (j = 0; j < 6; j = j + 1) begin : g_shift
-                assign ring_next[84*((p + 11) % 12) + 14*j +: 14] = {updated[96*p + 16*j + 8 +: 7], updated[96*p + 16*j +: 7]};
+                assign ring_next[42*((p + 11) % 12) + 7*j +: 7] = updated[48*p + 8*j +: 7];
             end
         end
     endgenerate
 
-    // park the lowest position's sum in the first W rows
-    wire [83:0] park_in = code_type ? ring_next[84*((PARK_Z + 11) % 12) +: 84] : ring_next[84*((PARK_X + 11) % 12) +: 84];
+    // park the lowest position's sum in the first SPAN rows
+    wire [41:0] park_in = code_type ? ring_next[42*((PARK_Z + 11) % 12) +: 42] : ring_next[42*((PARK_X + 11) % 12) +: 42];
 
     generate
         for (p = 0; p < 3; p = p + 1) begin : g_park
             localparam [3:0] ROW = p;
 
             always @(posedge clk) begin
-                if (ac_valid & (ac_index == ROW) & (ROW < park_rows)) begin
+                if (row_valid & (row_index == ROW) & (ROW < park_rows)) begin
                     park[p] <= park_in;
                 end
             end
@@ -328,12 +333,15 @@ module bpd_partials #(
     endgenerate
 
     // completion slots
+    localparam [11:0] SLOTS_X = slot_positions(OFFSETS_X);
+    localparam [11:0] SLOTS_Z = slot_positions(OFFSETS_Z);
+
     genvar s;
 
     generate
         for (s = 0; s < 3; s = s + 1) begin : g_slot
-            localparam integer POS_X = slot_position(OFFSETS_X, s);
-            localparam integer POS_Z = slot_position(OFFSETS_Z, s);
+            localparam integer POS_X = {28'd0, SLOTS_X[4*s +: 4]};
+            localparam integer POS_Z = {28'd0, SLOTS_Z[4*s +: 4]};
             localparam integer SAFE_X = (POS_X < 12) ? POS_X : POS_Z;
             localparam integer SAFE_Z = (POS_Z < 12) ? POS_Z : POS_X;
             localparam [15:0]  LAST_X = (POS_X < 12) ? read_mask(OFFSETS_X, SAFE_X, 1) : 16'd0;
@@ -343,22 +351,21 @@ module bpd_partials #(
             localparam [31:0]  SHIFT_X = SAFE_X;
             localparam [31:0]  SHIFT_Z = SAFE_Z;
 
-            wire       last = code_type ? LAST_Z[ac_index] : LAST_X[ac_index];
-            wire [4:0] col_x = {1'b0, ac_index} + SHIFT_X[4:0];
-            wire [4:0] col_z = {1'b0, ac_index} + SHIFT_Z[4:0];
+            wire       last = code_type ? LAST_Z[row_index] : LAST_X[row_index];
+            wire [4:0] col_x = {1'b0, row_index} + SHIFT_X[4:0];
+            wire [4:0] col_z = {1'b0, row_index} + SHIFT_Z[4:0];
             wire [4:0] col_sum = code_type ? col_z : col_x;
             wire [3:0] col_wrap = (col_sum >= 5'd12) ? (col_sum[3:0] - 4'd12) : col_sum[3:0];
+            wire [47:0] sums = code_type ? updated[48*SAFE_Z +: 48] : updated[48*SAFE_X +: 48];
+            wire [53:0] slot_b = code_type ? post_b[54*BANK_Z +: 54] : post_b[54*BANK_X +: 54];
 
-            wire [95:0] sums = code_type ? updated[96*SAFE_Z +: 96] : updated[96*SAFE_X +: 96];
-            wire [53:0] post_b = code_type ? ac_post_b[54*BANK_Z +: 54] : ac_post_b[54*BANK_X +: 54];
-
-            assign done_valid[s] = ac_valid & last;
+            assign done_valid[s] = row_valid & last;
             assign done_col[4*s +: 4] = col_wrap;
+            assign done_sum[48*s +: 48] = sums;
 
             for (j = 0; j < 6; j = j + 1) begin : g_element
-                wire [7:0] sum_old = sums[16*j +: 8];
-                assign done_memory[54*s + 9*j +: 9] = post_b[9*j +: 9] - {sum_old[7], sum_old};
-                assign done_sum_new[48*s + 8*j +: 8] = sums[16*j + 8 +: 8];
+                wire [7:0] sum = sums[8*j +: 8];
+                assign done_memory[54*s + 9*j +: 9] = slot_b[9*j +: 9] - {sum[7], sum};
             end
         end
     endgenerate

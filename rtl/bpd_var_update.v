@@ -74,12 +74,16 @@ module bpd_var_update #(
             wire signed [9:0]  excess = v2_excess[10*j +: 10];
             wire signed [4:0]  strength = v2_strength[5*j +: 5];
             wire signed [14:0] product = excess * strength;
+            wire [7:0]         sum_next = v2_sum_new[8*j +: 8];
             wire [15:0]        scaled = {product[14], product} + {4'd0, lambda, 4'd8};
             wire signed [11:0] memory = scaled[15:4];
-            wire [8:0]         clipped = (memory > CLIP_HIGH) ? CLIP_HIGH[8:0] : ((memory < CLIP_LOW) ? CLIP_LOW[8:0] : memory[8:0]);
-            wire               unused_fraction = &{1'b0, scaled[3:0]};
-            wire [7:0]         sum_next = v2_sum_new[8*j +: 8];
-            wire [8:0]         post_next = clipped + {sum_next[7], sum_next[7:0]};
+
+            // the unclipped result adds the new sum inside the same tree, beside the clip test
+            wire [15:0]        scaled_next = {product[14], product} + {4'd0, lambda, 4'd8} + {{4{sum_next[7]}}, sum_next, 4'd0};
+            wire [8:0]         high_next = CLIP_HIGH[8:0] + {sum_next[7], sum_next};
+            wire [8:0]         low_next = CLIP_LOW[8:0] + {sum_next[7], sum_next};
+            wire [8:0]         post_next = (memory > CLIP_HIGH) ? high_next : ((memory < CLIP_LOW) ? low_next : scaled_next[12:4]);
+            wire               unused_fraction = &{1'b0, scaled[3:0], scaled_next[15:13], scaled_next[3:0]};
 
             assign v2_entries[10*j +: 10] = {v2_dec[j], post_next};
         end

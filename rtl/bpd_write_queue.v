@@ -1,7 +1,8 @@
 // Write queue of one data block
 
 module bpd_write_queue #(
-    parameter WIDTH = 158
+    parameter WIDTH = 110,
+    parameter META  = 8
 ) (
     input  wire               clk,
     input  wire               rst_n,
@@ -10,9 +11,11 @@ module bpd_write_queue #(
     input  wire [2:0]         in_valid,
     input  wire [3*WIDTH-1:0] in_data,
 
-    // head, taken by the variable unit in every cycle it is valid
-    output wire               head_valid,
-    output wire [WIDTH-1:0]   head_data
+    // head, taken by the variable unit in every cycle it is valid, with its
+    // low META bits straight from a register
+    output wire                  head_valid,
+    output wire [WIDTH-META-1:0] head_data,
+    output reg  [META-1:0]       head_meta
 );
 
     // Four entries: rows with two completions each, three in a row, leave
@@ -30,7 +33,7 @@ module bpd_write_queue #(
     wire [1:0] slot_2 = write_ptr + offset_2;
 
     assign head_valid = (count != 3'd0);
-    assign head_data = entry[read_ptr];
+    assign head_data = entry[read_ptr][WIDTH-1:META];
 
     // pointers
     always @(posedge clk) begin
@@ -46,6 +49,8 @@ module bpd_write_queue #(
     end
 
     // entries
+    wire [4*META-1:0] meta_next;
+
     genvar e;
 
     generate
@@ -58,13 +63,23 @@ module bpd_write_queue #(
             wire [WIDTH-1:0] incoming = ({WIDTH{take_0}} & in_data[0 +: WIDTH])
                                       | ({WIDTH{take_1}} & in_data[WIDTH +: WIDTH])
                                       | ({WIDTH{take_2}} & in_data[2*WIDTH +: WIDTH]);
+            wire             take = take_0 | take_1 | take_2;
 
             always @(posedge clk) begin
-                if (take_0 | take_1 | take_2) begin
+                if (take) begin
                     entry[e] <= incoming;
                 end
             end
+
+            assign meta_next[META*e +: META] = take ? incoming[META-1:0] : entry[e][META-1:0];
         end
     endgenerate
+
+    // head field of the next cycle
+    wire [1:0] read_next = read_ptr + {1'b0, head_valid};
+
+    always @(posedge clk) begin
+        head_meta <= meta_next[META*read_next +: META];
+    end
 
 endmodule
