@@ -434,6 +434,30 @@ synchronizers. Partitions u_part0 to u_part4 take the south row east of the
 hub, u_part5 to u_part7 the north row from west to east. Syndrome pins sit
 on the notch's south-facing inner edge and the rest on the west edge.
 
+Sizes
+-----
+
+=====================  ================  =======================================
+item                   figure            derivation
+=====================  ================  =======================================
+iteration              72 rows, 81       72 issues plus a last write at most 9
+                       cycles            cycles after the last issue
+window at the cap      about 2,110       29 passes of 72 rows plus the tail and
+                       cycles            the result read, against 2,550
+partition cells        about 38,000      first synthesis (``runs/``), six lanes
+partition flops        about 8,700
+partition side         142.56 um         cells, scan swap, taps and 3,441 um2
+                                         of macros at 53% utilization
+cluster outline        871.6 x 298.1 um  six slots of 145.2 um in the south row,
+                                         three in the north, 11.88 um channel
+cluster cells          about 320,000     eight partitions and 15,400 of the
+                                         top's own
+=====================  ================  =======================================
+
+The first synthesis landed well above the 26,000 cells first planned for a
+partition. The four-lane build, which would be smaller, fails the posterior
+loop, so six lanes stay and the planned size is corrected.
+
 Power
 -----
 

@@ -1,0 +1,54 @@
+Known issues and weaknesses
+===========================
+
+These were found by the checks, by reasoning or by probes of the design,
+and are not yet answered. Each stays here until a test or a fix covers it.
+
+Design
+------
+
+- A measurement variable with one check (round 5, and round -1 in the first
+  window) can be flipped by its single message only when its prior is below
+  the message clip of 31. The reset priors are 20; with a programmed prior
+  above 31 such a variable flips only in a leg that gives it a large
+  strength.
+- The partition is about 38,000 cells against the 26,000 first planned; see
+  the first-synthesis record in ``runs/``.
+- Two placed paths are met only by the flow's repair: the V2 write data into
+  posterior banks M0 and M1, which stand in opposite outer columns, and the
+  syndrome intake's own reset synchronizer, which takes the raw reset pin
+  900 um away.
+- A ring access completes within the stated 20 core cycles plus two ring
+  cycles with about one core cycle to spare (18.9 core cycles measured for
+  the slowest target).
+- Status 0x11 (fetch while the access is in progress) and 0x02 are reached
+  only when ``core_clk`` is held; at the specified clocks an access
+  completes before the next frame's status byte.
+- Synthesis infers many clock gates (about 480 in the partition and 650 in
+  the top), which the clock tree must balance.
+- Every flop costs an inverter in ASAP7, since only the QN-output flops have
+  scan twins and registers keep their polarity: about 5,300 cells at the
+  top and a similar share in the partition.
+
+Verification
+------------
+
+- The cluster bench checks each partition's packets in window order but not
+  the merger's round-robin order.
+- The ring handshake states (idle, request pending, acknowledged, response
+  pending) are reached by sweeping the reset time in 5 ns steps; the bench
+  cannot confirm from the ports which state each reset met.
+- A register write in the same cycle as a window start, and the clamping of
+  SOLUTIONS and LEG_LENGTH, are not tested by their effect.
+- Scan is held at 0 in every bench run; no scan shift simulation exists yet.
+- The equivalence check of the placed partition holds ``scan_en`` at 0 and
+  matches registers by replacement, not one to one.
+- The schedule check in ``model/schedule.py`` simulates the specified
+  timing; it does not read the RTL. The RTL's timing is covered only through
+  the benches' results and the ITER_CYCLES figure.
+- The cluster's flow scripts stop on an SDC name that matches nothing and on
+  an illegal cell, but have no macro, supply or unconstrained-endpoint guard
+  of their own.
+- A bench that drives the partition from an ``initial`` block without a
+  falling-edge offset sees, in Verilator, flops behind a clock gate take the
+  new value one edge early. The committed benches drive on the falling edge.

@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that decided something. Setup figures are at the SS corner
+with 5% OCV and the specified uncertainty; at placement the clocks are
+ideal and wires estimated. Hold, overflow and DRC are given once the stage
+that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - 75a5b9a
+     - model
+     - schedule check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-23-schedule-check.rst``
+   * - P1
+     - 5c2a3bb
+     - bpd_partition
+     - global placement
+     - +8.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 39,736 cells synthesized, 44,459 placed, 54.7%
+     - ``2026-12-24-first-synthesis-and-placement.rst``
+   * - C1
+     - 5c2a3bb
+     - bpd_cluster
+     - global placement
+     - +124.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,329 own cells synthesized, 881.3 x 301.3 um
+     - ``2026-12-24-first-synthesis-and-placement.rst``
+   * - B1
+     - 2b77826
+     - bpd_cluster
+     - bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-24-ring-reset-refusal.rst``
+   * - P2
+     - bd9cc07
+     - bpd_partition
+     - global placement
+     - -18.7
+     - -263.9
+     - not run
+     - not run
+     - not run
+     - 38,168 cells synthesized, 42,986 placed, 54.8%
+     - ``2026-12-24-first-synthesis-and-placement.rst``
+   * - C2
+     - bd9cc07
+     - bpd_cluster
+     - global placement
+     - +92.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 15,437 own cells synthesized, 871.6 x 298.1 um
+     - ``2026-12-24-first-synthesis-and-placement.rst``
