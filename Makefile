@@ -8,7 +8,7 @@ SIGNOFF_CORES ?= 3
 LEVELS := bpd_partition bpd_cluster
 
 # Sign-off function checks that CI runs on the sources of each level
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
 
 .PHONY: all model cases cases-check bench function early ci signoff clean
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level)) equiv-bpd_partition

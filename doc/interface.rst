@@ -57,7 +57,9 @@ Correction packet
 
 A packet carries one partition's result for one window in four beats, with
 ``tlast`` on the fourth. The merger forwards whole packets, taking the
-partitions in round-robin order from the one after the last served.
+partitions in round-robin order from the one after the last served. The
+order applies to grants, which the merger makes as requests arrive, one a
+cycle, so it shows only when requests meet in one cycle.
 
 Header beat:
 
@@ -231,6 +233,13 @@ address  name          acc   reset      function
 21       STATE         R     0          bit 0 window running, bits 3:2
                                         rounds buffered
 =======  ============  ====  =========  =====================================
+
+LAST_CYCLES is 16 bits and stays at 65,535 once reached, for example for a
+window whose result waits behind a stalled correction output. Every
+iteration that issues all 72 rows lands its last posterior write 81 cycles
+after its first issue, counted inclusively, so ITER_CYCLES reads 81 whenever
+no window is running; during an iteration's tail it may read less. STATE
+bit 0 stays 1 while a finished window waits for the result register.
 
 Fields not listed read 0 and ignore writes. A read of an address not
 listed returns 0 and a write to it is ignored. While CONTROL bit 0 is 0 the

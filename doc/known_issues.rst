@@ -34,7 +34,18 @@ Verification
 ------------
 
 - The cluster bench checks each partition's packets in window order but not
-  the merger's round-robin order.
+  the merger's round-robin order, which shows only when two requests meet
+  in one cycle. The mutant on the merger's round-robin mask survives.
+- Surviving mutants that no test reaches yet: in the partition, posterior
+  banks read in iteration 1 (power only) and the read-only pass's write
+  gate held open (writes that nothing reads); in the cluster, partition 5's
+  code type forced to Z (it is Z), a counter that needs a million rounds,
+  a busy term and an inverted solutions-count register with no visible
+  effect in any run.
+- The case ``part_meas_clip`` reaches the measurement clip of -193 at one
+  element of one column only, chosen because cases sensitive at every
+  element were too rare to find; its generator checks it with a 9-bit copy
+  of the datapath that equals the model within the specified clips.
 - The ring handshake states (idle, request pending, acknowledged, response
   pending) are reached by sweeping the reset time in 5 ns steps; the bench
   cannot confirm from the ports which state each reset met.

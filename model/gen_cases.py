@@ -5,6 +5,7 @@ Usage: python3 model/gen_cases.py [--out tests/cases] [CASE ...]
 """
 
 import argparse
+import contextlib
 import os
 import random
 import sys
@@ -144,6 +145,128 @@ def search(label, first_seed, tries, attempt):
             return found
     raise SystemExit("%s: no seed in %d..%d meets the condition"
                      % (label, first_seed, first_seed + tries - 1))
+
+
+# Sensitivity probes
+
+PLAIN_DECODER = model.WindowDecoder
+PLAIN_STRENGTHS = model.leg_strengths
+
+
+@contextlib.contextmanager
+def swapped(name, value):
+    saved = getattr(model, name)
+    setattr(model, name, value)
+    try:
+        yield
+    finally:
+        setattr(model, name, saved)
+
+
+def wrap9(value):
+    return (value + 256) % 512 - 256
+
+
+class ClipProbe(PLAIN_DECODER):
+    """The model's iteration with the posterior held in 9 bits, as the banks hold it.
+
+    The memory term is recovered from the stored posterior modulo 512 and M is 10 bits wide, so
+    within the specified clips this decodes exactly as the model does. It records every
+    measurement memory term below the low clip. With moved = (members, point), the measurement
+    variables that members() selects are clipped only below point.
+    """
+    hits = []
+    moved = None
+
+    def iterate(self, strengths):
+        graph = self.graph
+        offset = self.config.offset
+        posterior = self.posterior
+        n = graph.num_vars
+        old_sum = [0] * n
+        new_sum = [0] * n
+        new_messages = []
+
+        # check update
+        for check, row in enumerate(graph.check_vars):
+            old = self.messages[check]
+            parity = self.det[check]
+            signs = [0] * model.EDGES
+            min1 = min2 = model.MAG_MAX + 1
+            idx = 0
+            for e, v in enumerate(row):
+                if v == model.ABSENT:
+                    mag, sgn = model.MAG_MAX, 0
+                else:
+                    nu = posterior[v] - old[e]
+                    sgn = 1 if nu < 0 else 0
+                    mag = min(abs(nu), model.MAG_MAX)
+                signs[e] = sgn
+                parity ^= sgn
+                if mag < min1:
+                    min2, min1, idx = min1, mag, e
+                elif mag < min2:
+                    min2 = mag
+            out1 = model.offset_out(min1, offset)
+            out2 = model.offset_out(min2, offset)
+            new = [0] * model.EDGES
+            for e, v in enumerate(row):
+                if v == model.ABSENT:
+                    continue
+                mag = out2 if e == idx else out1
+                new[e] = -mag if parity ^ signs[e] else mag
+                old_sum[v] += old[e]
+                new_sum[v] += new[e]
+            new_messages.append(new)
+        self.messages = new_messages
+
+        # variable update
+        decision = [0] * n
+        marginal = [0] * n
+        for v in range(n):
+            m = wrap9(posterior[v] - old_sum[v]) + new_sum[v]
+            marginal[v] = m
+            decision[v] = 1 if m < 0 else 0
+            lam = self.prior[v]
+            memory = lam + ((strengths[v] * (m - lam) + 8) >> 4)
+            clip = self.clip[v]
+            low = -clip
+            if not graph.is_data[v] and memory < -clip:
+                ClipProbe.hits.append((v, memory))
+                if ClipProbe.moved and ClipProbe.moved[0](v):
+                    low = ClipProbe.moved[1]
+            if memory > clip:
+                memory = clip
+            elif memory < low:
+                memory = -clip
+            self.memory[v] = memory
+            posterior[v] = wrap9(memory + new_sum[v])
+        return decision, marginal
+
+
+def decode_clip_probe(code_type, writes, rounds, moved=None):
+    ClipProbe.hits, ClipProbe.moved = [], moved
+    with swapped("WindowDecoder", ClipProbe):
+        outcomes = decode(code_type, writes, rounds)
+    return outcomes, list(ClipProbe.hits)
+
+
+def strengths_with_flip(members):
+    """leg_strengths with bit 3 of h inverted for the variables that members() selects."""
+    def strengths(config, leg, num_vars):
+        values = PLAIN_STRENGTHS(config, leg, num_vars)
+        if leg == 0:
+            return values
+        seed = model.leg_seed(config.seed, leg)
+        for v in range(num_vars):
+            if members(v):
+                values[v] = model.signed5(config.base + ((model.mix(seed, v) ^ 8) & config.mask))
+        return values
+    return strengths
+
+
+def changed_windows(first, second):
+    return [a.window for a, b in zip(first, second) if a.packet != b.packet]
 
 
 # Partition cases
@@ -354,6 +477,72 @@ def case_minus1():
     return code_type, [], rounds, outcomes
 
 
+def case_meas_clip():
+    # Three measurement errors a window on checks of element 4, under a uniform gamma of 14/16 in
+    # leg 0 and strengths of 12 to 19 (so partly negative) in later legs. The memory terms of the
+    # errors reach the -193 clip from just below it, and the window must depend on that clip point.
+    element = 4
+    writes = [(model.REG_PRIOR, (72 << 16) | 40), (model.REG_STRENGTH, (7 << 16) | (12 << 8) | 14),
+              (model.REG_SOLUTIONS, 15), (model.REG_SEED, 0x6B4A)]
+    code_type, windows = 0, 3
+    clip_low = -model.MEAS_CLIP
+
+    def members(v):
+        return not model.is_data_var(v) and v % model.LANES == element
+
+    def attempt(seed):
+        rng = random.Random(seed)
+        rounds = [0] * rounds_needed(windows)
+        for w in range(windows):
+            for _ in range(3):
+                raw_round = 3 * w + rng.randrange(3) + 1
+                rounds[raw_round + 1] ^= 1 << (model.LANES * rng.randrange(model.ROWS) + element)
+        outcomes, hits = decode_clip_probe(code_type, writes, rounds)
+        near = sorted({(v, m) for v, m in hits if members(v) and m >= clip_low - 2})
+        if not near:
+            return None
+        moved, _ = decode_clip_probe(code_type, writes, rounds, (members, clip_low - 2))
+        changed = changed_windows(outcomes, moved)
+        return (rounds, outcomes, near, changed) if changed else None
+
+    rounds, outcomes, near, changed = search("clip point of element %d matters" % element, 60, 40, attempt)
+    assert [o.packet for o in outcomes] == [o.packet for o in decode(code_type, writes, rounds)]
+    print("  %d memory terms of element %d at -194 or -195, the first %s at %d; a clip at -195 changes "
+          "window %s" % (len(near), element, model.describe_var(near[0][0]), near[0][1],
+                         ", ".join(str(w) for w in changed)))
+    return code_type, writes, rounds, outcomes
+
+
+def case_strengths(code_type, first_seed):
+    # Legs of two iterations with all four mask bits, so the strengths of later legs reach the
+    # negative range. Every element of every block must matter: inverting bit 3 of h for the
+    # variables of one element changes some packet.
+    writes = [(model.REG_STRENGTH, (15 << 16) | (6 << 8) | 8), (model.REG_LEG_LENGTH, 2),
+              (model.REG_SOLUTIONS, 15)]
+    windows = 3
+    groups = [(block, j) for block in range(3) for j in range(model.LANES)]
+
+    def member(block, j):
+        return lambda v: (v < model.WINDOW_VARS and v % model.ROUND_VARS // model.BLOCK == block
+                          and v % model.LANES == j)
+
+    def attempt(seed):
+        rounds = noisy_rounds(random.Random(seed), code_type, windows, 0.006, 0.006)
+        outcomes = decode(code_type, writes, rounds)
+        if not any(o.result.solved for o in outcomes):
+            return None
+        for block, j in groups:
+            with swapped("leg_strengths", strengths_with_flip(member(block, j))):
+                flipped = decode(code_type, writes, rounds)
+            if not changed_windows(outcomes, flipped):
+                return None
+        return rounds, outcomes
+
+    rounds, outcomes = search("every element's strength matters", first_seed, 20, attempt)
+    print("  bit 3 of h of each element of L, R and the measurements changes a packet")
+    return code_type, writes, rounds, outcomes
+
+
 # Cluster cases
 
 def cluster_streams(seed, windows, p_data, p_meas):
@@ -401,6 +590,35 @@ def case_cluster_typical():
     return writes, streams, outcomes
 
 
+def case_cluster_strengths():
+    # Every partition with priors of its own and legs of two iterations over all four mask bits.
+    # Each partition's packets must depend on its PRIOR write and on bit 3 of h.
+    strength = (15 << 16) | (6 << 8) | 8
+    writes = []
+    for p in range(PARTITIONS):
+        prior = ((55 + 5 * p) << 16) | (60 - 5 * p)
+        writes += [(p, model.REG_PRIOR, prior), (p, model.REG_STRENGTH, strength),
+                   (p, model.REG_LEG_LENGTH, 2), (p, model.REG_SOLUTIONS, 15)]
+    flip_all = strengths_with_flip(lambda v: True)
+
+    def attempt(seed):
+        streams = cluster_streams(seed, 2, 0.006, 0.006)
+        outcomes = cluster_decode(writes, streams)
+        for p in range(PARTITIONS):
+            own = [(addr, data) for target, addr, data in writes if target == p]
+            default_prior = [(addr, data) for addr, data in own if addr != model.REG_PRIOR]
+            if not changed_windows(outcomes[p], decode(p % 2, default_prior, streams[p], partition=p)):
+                return None
+            with swapped("leg_strengths", flip_all):
+                flipped = decode(p % 2, own, streams[p], partition=p)
+            if not changed_windows(outcomes[p], flipped):
+                return None
+        return streams, outcomes
+
+    streams, outcomes = search("PRIOR and bit 3 of h matter in every partition", 940, 40, attempt)
+    return writes, streams, outcomes
+
+
 def case_cluster_idle():
     return [], [], []
 
@@ -414,12 +632,16 @@ PARTITION_CASES = {
     "part_r9": case_r9,
     "part_legend": case_legend,
     "part_minus1": case_minus1,
+    "part_meas_clip": case_meas_clip,
+    "part_strengths_x": lambda: case_strengths(0, 1100),
+    "part_strengths_z": lambda: case_strengths(1, 1000),
 }
 CLUSTER_CASES = {
     "cluster_basic": case_cluster_basic,
     "cluster_workload": case_cluster_workload,
     "cluster_typical": case_cluster_typical,
     "cluster_idle": case_cluster_idle,
+    "cluster_strengths": case_cluster_strengths,
 }
 SEED_CASES = ("part_seed_a", "part_seed_b")
 ALL_CASES = list(PARTITION_CASES) + list(SEED_CASES) + list(CLUSTER_CASES)

@@ -27,7 +27,8 @@ module bpd_cluster_tb;
 
   // cluster and partition registers
   localparam logic [7:0] CL_ID = 8'd0, CL_STATUS = 8'd1, CL_DROPPED = 8'd2, CL_ROUNDS = 8'd3, CL_RESULTS = 8'd4;
-  localparam logic [7:0] P_ID = 8'd0, P_SEED = 8'd8, P_WINDOWS = 8'd16;
+  localparam logic [7:0] P_ID = 8'd0, P_SEED = 8'd8, P_WINDOWS = 8'd16, P_ITER_CYCLES = 8'd19;
+  localparam int ITERATION_CYCLES = 81;
 
   // clocks and resets
   logic   core_clk = 1'b0;
@@ -642,6 +643,9 @@ module bpd_cluster_tb;
     if (value[0] || value[7:1] != 0 || value[31:16] != 0)
       fail($sformatf("%s: STATUS reads %h", what, value));
     for (int p = 0; p < PARTS; p++) expect_ring(p[3:0], P_WINDOWS, n_packets, what);
+
+    // with every partition idle, the last iteration spans exactly the 81 cycles of the schedule
+    for (int p = 0; p < PARTS; p++) expect_ring(p[3:0], P_ITER_CYCLES, ITERATION_CYCLES, what);
     $display("%s: cluster counters ok", what);
   endtask
 
@@ -682,6 +686,8 @@ module bpd_cluster_tb;
   task automatic test_basic();
     run_case("cluster_basic", 0, 0, 0);
     check_counters("basic");
+    run_case("cluster_strengths", 0, 0, 0);
+    check_counters("strengths");
   endtask
 
   task automatic test_backpressure();

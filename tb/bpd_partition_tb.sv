@@ -22,9 +22,11 @@ module bpd_partition_tb;
   localparam logic [5:0] REG_LAST_RESULT = 6'd20;
   localparam logic [5:0] REG_STATE       = 6'd21;
 
-  localparam int ROUND_INTERVAL = 850;
-  localparam int WINDOW_BUDGET  = 2550;
-  localparam int ITERATION_LIMIT = 82;
+  localparam int ROUND_INTERVAL   = 850;
+  localparam int WINDOW_BUDGET    = 2550;
+  localparam int ITERATION_CYCLES = 81;
+  localparam int PASS_ROWS        = 72;
+  localparam int LONG_STALL       = 70000;
 
   // clock, root gate and reset
   logic   core_clk = 1'b0;
@@ -121,6 +123,7 @@ module bpd_partition_tb;
   longint      pkt_last_edge [0:1023];
   logic [63:0] pkt_header [0:1023];
   longint      progress_cycle = 0;
+  int          pass_offset = -1;
 
   // clock generator
   task automatic start_clock();
@@ -452,7 +455,8 @@ module bpd_partition_tb;
   // compare the status registers with the packet just taken
   task automatic cross_check(input int index, inout int worst_iter_cycles);
     logic [63:0] header;
-    logic [31:0] value, iterations;
+    logic [31:0] value, iterations, state;
+    int offset;
     header = pkt_header[index];
     reg_read(REG_LAST_ITER, iterations);
     if (iterations !== {24'd0, header[31:24]})
@@ -463,13 +467,30 @@ module bpd_partition_tb;
       fail($sformatf("window %0d: LAST_RESULT %h, header %h", index, value, header));
     reg_read(REG_WINDOWS, value);
     if (value !== index + 1) fail($sformatf("window %0d: WINDOWS reads %0d", index, value));
+
+    // The schedule has no stalls, so with the pipeline idle the last iteration spans exactly 81 cycles.
+    // A window that has started since may be in the tail of its own iteration.
     reg_read(REG_ITER_CYCLES, value);
-    if (iterations >= 2 && (value <= 72 || value > ITERATION_LIMIT))
-      fail($sformatf("window %0d: ITER_CYCLES %0d outside 73 to %0d", index, value, ITERATION_LIMIT));
+    reg_read(REG_STATE, state);
+    if (!state[0] && value !== ITERATION_CYCLES)
+      fail($sformatf("window %0d: ITER_CYCLES %0d with the pipeline idle, expected %0d", index, value,
+                     ITERATION_CYCLES));
+    else if (value <= PASS_ROWS || value > ITERATION_CYCLES)
+      fail($sformatf("window %0d: ITER_CYCLES %0d outside %0d to %0d", index, value, PASS_ROWS + 1,
+                     ITERATION_CYCLES));
     if (value > worst_iter_cycles) worst_iter_cycles = value;
+
+    // LAST_CYCLES: a fixed latency on top of 72 cycles a pass while the result register is free
     reg_read(REG_LAST_CYCLES, value);
-    if (value < (iterations + 1) * 72 || value > (iterations + 1) * ITERATION_LIMIT + 60)
+    offset = int'(value) - PASS_ROWS * (int'(iterations) + 1);
+    if (offset < 0 || offset > 60) begin
       fail($sformatf("window %0d: LAST_CYCLES %0d for %0d iterations", index, value, iterations));
+    end else if (cor_mode == 0) begin
+      if (pass_offset < 0) pass_offset = offset;
+      else if (offset != pass_offset)
+        fail($sformatf("window %0d: LAST_CYCLES %0d is 72 a pass plus %0d, earlier windows plus %0d", index,
+                       value, offset, pass_offset));
+    end
   endtask
 
   // wait for the case's packets, cross-checking the status registers after each
@@ -541,14 +562,59 @@ module bpd_partition_tb;
 
   task automatic test_relay();
     int worst_iter = 0;
-    string names[6] = '{"part_r4", "part_legend", "part_seed_a", "part_seed_b", "part_minus1", "part_r9"};
+    string names[9] = '{"part_r4", "part_legend", "part_seed_a", "part_seed_b", "part_minus1", "part_r9",
+                        "part_meas_clip", "part_strengths_x", "part_strengths_z"};
     foreach (names[i]) run_case(names[i], 0, 0, 0, 1'b1, worst_iter);
+  endtask
+
+  // hold the first packet until the next window has waited longer than LAST_CYCLES counts
+  task automatic long_stall();
+    logic [31:0] value;
+    int worst_iter = 0;
+    load_case("part_x_basic");
+    plain_reset();
+    apply_config(0);
+    cor_mode = 2;
+    cor_ready = 1'b0;
+    syn_interval = 0;
+    syn_gap_max = 0;
+    syn_next_time = cycle;
+    syn_run = 1'b1;
+    progress_cycle = cycle;
+    while (cor_valid !== 1'b1) begin
+      tick();
+      if (cycle - progress_cycle > 8000) begin
+        fail("long stall: no correction packet");
+        return;
+      end
+    end
+    ticks(LONG_STALL);
+    reg_read(REG_STATE, value);
+    if (!value[0]) fail($sformatf("long stall: STATE %h, window 1 not held behind the first packet", value));
+    reg_read(REG_WINDOWS, value);
+    if (value !== 32'd1) fail($sformatf("long stall: WINDOWS %0d while the first packet waits", value));
+    cor_ready = 1'b1;
+    cor_mode = 0;
+    progress_cycle = cycle;
+    while (pkt_next < 2) begin
+      tick();
+      if (cycle - progress_cycle > 8000) begin
+        fail("long stall: window 1 never sent after the stall");
+        return;
+      end
+    end
+    // no window ends within 72 cycles of the last, so this still reads window 1
+    expect_reg(REG_LAST_CYCLES, 32'h0000_FFFF, "window 1 held by a long stall");
+    $display("long stall: window 1 held %0d cycles, LAST_CYCLES holds at 65535", LONG_STALL);
+    wait_packets(1'b1, worst_iter, 6000);
+    syn_run = 1'b0;
   endtask
 
   task automatic test_backpressure();
     int worst_iter = 0;
     run_case("part_z_basic", 0, 40, 1, 1'b0, worst_iter);
     run_case("part_x_basic", 0, 6, 1, 1'b0, worst_iter);
+    long_stall();
   endtask
 
   task automatic test_idle();
