@@ -86,3 +86,25 @@ that measures them has run.
      - not run
      - 15,437 own cells synthesized, 871.6 x 298.1 um
      - ``2026-12-24-first-synthesis-and-placement.rst``
+   * - P3
+     - bd9cc07
+     - bpd_partition
+     - routed, whole sign-off run
+     - +33.6
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 86 (deck), 0 (router)
+     - 47,335 cells placed, 58.4%, 141.48 um square
+     - ``2026-12-24-partition-first-signoff.rst``
+   * - C3
+     - d296304
+     - bpd_cluster
+     - detailed route
+     - -647.4
+     - -5,577
+     - +3.6 (FF)
+     - 0
+     - 134 (router)
+     - 21,002 own cells
+     - ``2026-12-24-cluster-first-route.rst``

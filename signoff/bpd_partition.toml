@@ -76,3 +76,8 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "core_clk"
 driver = "BUFx4_ASAP7_75t_R"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no partition register has a field above bit 23; the top drives whole 32-bit words"

@@ -10,27 +10,28 @@ holds the register-ring node and gates each partition's clock.
 
 ![placed cluster](doc/images/bpd_cluster_placed.png)
 
-**Status: not signed off.** The design is at the trial-netlist milestone:
-both levels are synthesized at full size and placed on their floorplans at
-941 ps. Clock trees, routing, GDS and a whole sign-off run are the next
-milestone. The figures below come from the run named in each row; see
+**Status: not signed off.** Both levels are synthesized at full size and
+placed on their floorplans at 941 ps. The partition is routed to GDS and
+has had a whole sign-off run, which fails on IR drop, one DRC rule and the
+missing run record; the cluster is routed with timing, slew and router
+misses. The figures below come from the run named in each row; see
 `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | placed WNS -18.7 ps (partition), +92.5 ps (cluster), ideal clocks | P2, C2 |
+| core clock, SS 0.63 V 100 C | 941 ps | partition routed: setup +33.6 ps, hold +10.2 ps (sign-off); cluster routed: setup -647 ps | P3, C3 |
 | posterior loop | at most 10 cycles | 9 cycles | S1 |
 | iteration | at most 82 cycles | 81 cycles | partition bench `workload` |
 | window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 (partition), 2,175 (cluster) | benches `workload` |
-| partition utilization | 53% | 54.8% after placement | P2 |
+| partition utilization | 53% | 54.8% at placement, 58.4% routed | P2, P3 |
 | channels between partitions | at most 12 um | 11.88 um between rows | C2 |
-| routing layers | partition M6, top M7, M8-M9 power | set in the flow; not routed yet | |
+| routing layers | partition M6, top M7, M8-M9 power | partition routed to M6, cluster to M7 | P3, C3 |
 | SLVT share | at most 28% of cells | 18.4% (partition), 0.2% (cluster) | P2, C2 |
 | partition cells | 52,000 setting | 38,168 synthesized | P2 |
 | idle power | at most 15% of full load | not measured | |
 | typical-load power | at most 45% of full load | not measured | |
-| static IR drop at 1.25 x full load | at most 3% per rail | not measured | |
-| sign-off | SIGNOFF PASS at both levels | lock, design and bench pass; the rest not run | CI |
+| static IR drop at 1.25 x full load | at most 3% per rail | partition alone 1.06% at the workload's power against its 0.8% share; sum not measured | P3 |
+| sign-off | SIGNOFF PASS at both levels | partition: FAIL on IR drop, DRC (M4.S.2) and record, 26 checks pass; cluster: not run whole | P3 |
 
 ## Layout of the repository
 
@@ -64,10 +65,9 @@ layout tools (8 by default); runs repeat exactly only at a fixed count.
 
 ## Open items
 
-The milestone reached is placement. Not run yet, and so not met: clock
-trees, routing, GDS, the whole sign-off run at either level, gate-level
-simulation, power ratios, IR drop, the scan shift simulation, the
-four-state reset simulation and flat timing across the hierarchy. The
-partition's mutant check caught 24 of 30 general mutants against a bar of
-26 on commit f733cf5; see `signoff/pending`. Weaknesses found so far are
-listed in `doc/known_issues.rst`.
+Every miss stands in `signoff/pending` with its figure. Not run yet, and
+so not met: the cluster's whole sign-off run and GDS, the power ratios,
+the summed IR drop, the scan shift simulation, the four-state reset
+simulation and flat timing across the hierarchy. These own checks have no
+script yet. Weaknesses found so far are listed in `doc/known_issues.rst`.
+RTL freeze is not declared.
