@@ -1,4 +1,5 @@
-# Physical flow: synthesis, floorplan and placement of both levels
+# Physical flow: synthesis, floorplan and placement of both levels, and the
+# partition's clock tree, routing and final views
 
 include tools/tools.mk
 
@@ -9,6 +10,7 @@ OPEN_TOOL ?= openroad
 
 .PHONY: synth floorplan place abstract pictures check-floorplan
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
+.PHONY: cts-bpd_partition route-bpd_partition final-bpd_partition
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -56,9 +58,33 @@ $(PART)/abstract/bpd_partition.lef: $(PART)/place/bpd_partition.odb $(call stale
 	done
 	$(call record,$(PART)/stamps/abstract,$(PART_ABSTRACT_INPUTS))
 
+# Clock tree, routing and fill of the partition
+PART_LATE_INPUTS := $(FLOW_COMMON) $(PART_SDC) flow/bpd_partition/setup.tcl flow/bpd_partition/corners.tcl
+PART_CTS_INPUTS := $(PART_LATE_INPUTS) flow/bpd_partition/cts.tcl
+PART_ROUTE_INPUTS := $(PART_LATE_INPUTS) flow/bpd_partition/route.tcl
+PART_FINAL_INPUTS := $(PART_LATE_INPUTS) flow/bpd_partition/final.tcl flow/common/stream.py
+
+$(PART)/cts/bpd_partition.odb: $(PART)/place/bpd_partition.odb $(call stale,$(PART)/stamps/cts,$(PART_CTS_INPUTS))
+	mkdir -p $(PART)/cts
+	$(call pnr_run,bpd_partition,flow/bpd_partition/cts.tcl,$(PART)/cts/cts.log)
+	$(call record,$(PART)/stamps/cts,$(PART_CTS_INPUTS))
+
+$(PART)/route/bpd_partition.odb: $(PART)/cts/bpd_partition.odb $(call stale,$(PART)/stamps/route,$(PART_ROUTE_INPUTS))
+	mkdir -p $(PART)/route
+	$(call pnr_run,bpd_partition,flow/bpd_partition/route.tcl,$(PART)/route/route.log)
+	$(call record,$(PART)/stamps/route,$(PART_ROUTE_INPUTS))
+
+$(PART)/final/final.gds: $(PART)/route/bpd_partition.odb $(call stale,$(PART)/stamps/final,$(PART_FINAL_INPUTS))
+	mkdir -p $(PART)/final
+	$(call pnr_run,bpd_partition,flow/bpd_partition/final.tcl,$(PART)/final/final.log)
+	$(call record,$(PART)/stamps/final,$(PART_FINAL_INPUTS))
+
 synth-bpd_partition: $(PART)/synth/synth.v
 floorplan-bpd_partition: $(PART)/floorplan/bpd_partition.odb
 place-bpd_partition: $(PART)/place/bpd_partition.odb
+cts-bpd_partition: $(PART)/cts/bpd_partition.odb
+route-bpd_partition: $(PART)/route/bpd_partition.odb
+final-bpd_partition: $(PART)/final/final.gds
 abstract: $(PART)/abstract/bpd_partition.lef
 
 # Cluster
@@ -88,6 +114,34 @@ $(TOP)/place/bpd_cluster.odb: $(TOP)/floorplan/bpd_cluster.odb $(call stale,$(TO
 synth-bpd_cluster: $(TOP)/synth/synth.v
 floorplan-bpd_cluster: $(TOP)/floorplan/bpd_cluster.odb
 place-bpd_cluster: $(TOP)/place/bpd_cluster.odb
+
+# Clock tree and routing of the cluster
+# TOP_TIMING_VIEWS can name a folder of partition views other than the
+# abstract's, such as views written from the routed partition.
+.PHONY: cts-bpd_cluster route-bpd_cluster
+TOP_TIMING_VIEWS ?= $(PART)/abstract
+TOP_LATE_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flow/bpd_cluster/corners.tcl \
+	$(TOP_TIMING_VIEWS)/bpd_partition_ss.lib $(TOP_TIMING_VIEWS)/bpd_partition_ff.lib
+TOP_CTS_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/cts.tcl
+TOP_ROUTE_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/route.tcl
+
+$(TOP)/cts/bpd_cluster.odb: $(TOP)/place/bpd_cluster.odb $(call stale,$(TOP)/stamps/cts,$(TOP_CTS_INPUTS))
+	mkdir -p $(TOP)/cts
+	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/cts.tcl,$(TOP)/cts/cts.log)
+	$(call record,$(TOP)/stamps/cts,$(TOP_CTS_INPUTS))
+
+$(TOP)/route/bpd_cluster.odb: $(TOP)/cts/bpd_cluster.odb $(call stale,$(TOP)/stamps/route,$(TOP_ROUTE_INPUTS))
+	mkdir -p $(TOP)/route
+	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/route.tcl,$(TOP)/route/route.log)
+	$(call record,$(TOP)/stamps/route,$(TOP_ROUTE_INPUTS))
+
+$(TOP)/route/bpd_cluster.png: $(TOP)/route/bpd_cluster.odb $(call stale,$(TOP)/stamps/route_picture,flow/common/picture.tcl)
+	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(TOP)/route/bpd_cluster.def PICTURE_LEFS=$(CURDIR)/$(PART_VIEWS) PICTURE_PNG=$@ \
+	PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
+	$(call record,$(TOP)/stamps/route_picture,flow/common/picture.tcl)
+
+cts-bpd_cluster: $(TOP)/cts/bpd_cluster.odb
+route-bpd_cluster: $(TOP)/route/bpd_cluster.odb $(TOP)/route/bpd_cluster.png
 
 # Pictures of the placed levels
 pictures: $(PART)/place/bpd_partition.png $(TOP)/place/bpd_cluster.png

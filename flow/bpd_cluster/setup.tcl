@@ -13,6 +13,13 @@ set partition_views [file normalize $build/../bpd_partition/abstract]
 set block_lefs [list $partition_views/bpd_partition.lef]
 set block_libs [list $partition_views/bpd_partition_ss.lib]
 
+# Timing views of the partition for the clock tree and later stages, the
+# abstract's unless PARTITION_TIMING_VIEWS names another folder
+set partition_timing_views $partition_views
+if {[info exists ::env(PARTITION_TIMING_VIEWS)]} {
+    set partition_timing_views [file normalize $::env(PARTITION_TIMING_VIEWS)]
+}
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7

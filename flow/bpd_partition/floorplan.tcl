@@ -62,6 +62,30 @@ if {$side < $least_side} {
     puts "floorplan: core of $side um is too short for the banks, grown to $least_side um"
     set side $least_side
 }
+
+# Grow the core until the east column, flush with its edge, has its pins
+# midway between two M5 tracks, give or take a sixth of the pitch. Where the
+# bank pins lay within a few nanometres of a track, the router's vias onto
+# them came too close to the bank's M4 obstruction, and such a column was
+# left with over a thousand M4 spacing faults; pins 2 to 8 nm from the
+# midpoint routed clean. The west column, flush at the core margin, has its
+# pins 8 nm from the midpoint already.
+regexp {make_tracks M5 -x_offset ([0-9.]+) -x_pitch ([0-9.]+)} [read [set tracks [open $kit_tracks]]] - track_origin track_step
+close $tracks
+set track_origin [expr {round($track_origin * $units)}]
+set track_step [expr {round($track_step * $units)}]
+set bank_master [[dict get $macros [lindex [dict get $macro_columns outer_east] 0]] getMaster]
+set pin_box [[lindex [$bank_master getMTerms] 0] getBBox]
+set pin_centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+proc track_offset {pin_x} {
+    global track_origin track_step
+    expr {abs(($pin_x - $track_origin) % $track_step - $track_step / 2)}
+}
+foreach step {0 1 2 3} {
+    set east_pin [expr {round(($core_margin + $side) * $units) - [$bank_master getWidth] + $pin_centre}]
+    if {[track_offset $east_pin] <= $track_step / 6} break
+    set side [expr {$side + $grid}]
+}
 set die [expr {$side + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, scan %.1f, taps %.1f, macros %.1f, core %.3f um square" \
     $cell_area $scan_area [expr {$taps * $tap_area}] $macro_area $side]
@@ -87,6 +111,26 @@ set column_x [dict create \
     inner_east [expr {floor(($core_right - 2 * $macro_width - $channel_width) / $site_width) * $site_width}] \
     outer_east [expr {$core_right - $macro_width}]]
 set column_orientation {outer_west MY inner_west MY inner_east R0 outer_east R0}
+
+# Set the inner columns' pins midway between two M5 tracks
+# Each moves by less than one pitch, in the direction that keeps its channel
+# between the channel width and 0.1 um more.
+foreach {column orientation outer} {inner_west MY outer_west inner_east R0 outer_east} {
+    set x [expr {round([dict get $column_x $column] * $units)}]
+    set pin_x [expr {$orientation eq "MY" ? $x + [$bank_master getWidth] - $pin_centre : $x + $pin_centre}]
+    set off [expr {($pin_x - $track_origin - $track_step / 2) % $track_step}]
+    set east [expr {($track_step - $off) % $track_step}]
+    set channel [expr {$column eq "inner_west" ?
+        $x - round([dict get $column_x $outer] * $units) - [$bank_master getWidth] :
+        round([dict get $column_x $outer] * $units) - $x - [$bank_master getWidth]}]
+    set widen [expr {$column eq "inner_west" ? $east : $off}]
+    if {$channel + $widen <= round(($channel_width + 0.1) * $units)} {
+        set x [expr {$column eq "inner_west" ? $x + $east : $x - $off}]
+    } else {
+        set x [expr {$column eq "inner_west" ? $x - $off : $x + $east}]
+    }
+    dict set column_x $column [expr {double($x) / $units}]
+}
 
 # Keep macro edges on the rows and the pins on the M4 tracks
 set macro_grid 2.16

@@ -1,0 +1,106 @@
+# bpd_cluster stages after placement
+
+# Open a saved stage with the views of several corners
+# Each corner takes the partition's timing view of that corner.
+proc stage_open {stage corners} {
+    global build block kit_tech_lef kit_cell_lefs kit_macro_lefs kit_macro_libs block_lefs partition_timing_views
+    read_lef $kit_tech_lef
+    foreach lef [concat $kit_cell_lefs $kit_macro_lefs $block_lefs] { read_lef $lef }
+    define_corners {*}$corners
+    foreach corner $corners {
+        set view $partition_timing_views/bpd_partition_[string tolower $corner].lib
+        foreach lib [concat [kit_libs $corner] $kit_macro_libs [list $view]] { read_liberty -corner $corner $lib }
+    }
+    read_db $build/$stage/$block.odb
+    stage_constrain
+    flow_layers
+}
+
+# Constraints and wire values
+# The tree's trunk runs along the channel on M4 to M6, so clock wires are
+# priced as M5 rather than by the platform's M2-like clock value.
+proc stage_constrain {} {
+    flow_constrain
+    set_wire_rc -clock -layer M5
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# Clock insertion delay that a partition view gives its clock pin, in ps
+proc view_insertion {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set latest 0.0
+    foreach {- values} [regexp -all -inline {timing_type : max_clock_tree_path;[^\}]*?values\("([^"]*)"\)} $text] {
+        foreach value [split $values ,] { set latest [expr {max($latest, $value)}] }
+    }
+    return $latest
+}
+
+# Write the figures of a stage, hold included, to its summary
+proc stage_report {stage} {
+    global build
+    flow_report $stage
+    set out [open $build/$stage/reports/summary.txt a]
+    puts $out [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+    puts $out [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+    foreach scene [sta::scenes] {
+        foreach {side name} {max setup min hold} {
+            set slack [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            puts $out [format "%s_wns_%s_ps %.1f" $name [$scene name] $slack]
+        }
+    }
+    close $out
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap input fanout} > $build/$stage/reports/hold_paths.txt
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        report_checks -corner $corner -path_delay min_max -group_path_count 5 -format end > $build/$stage/reports/ends_$corner.txt
+    }
+    report_clock_skew > $build/$stage/reports/clock_skew.txt
+    puts [exec tail -n 6 $build/$stage/reports/summary.txt]
+}
+
+# Stop where setup or hold slack is below the least that the next step takes
+proc stage_check_slack {stage least_setup least_hold} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts [format "guard slack: %s setup %.1f ps (least %.1f), hold %.1f ps (least %.1f)" \
+        $stage $setup $least_setup $hold $least_hold]
+    if {$setup < $least_setup || $hold < $least_hold} {
+        error "guard slack: FAIL, $stage is too far from timing closure for the next step"
+    }
+    puts "guard slack: pass"
+}
+
+# Stop at unconstrained endpoints, unclocked registers and other gaps
+# Unloaded input ports are let through and listed: scan_in has no load until
+# the top's chains are stitched.
+proc stage_check_constraints {stage} {
+    global build
+    puts "guard constraints: endpoints, register clocks, port delays and loops in $stage"
+    file mkdir $build/$stage/reports
+    set file $build/$stage/reports/check_setup.txt
+    check_setup -verbose > $file
+    set in [open $file]
+    set lines [split [string trim [read $in]] \n]
+    close $in
+    set faults {}
+    set unloaded {}
+    foreach line $lines {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Warning: There are * unconstrained endpoints." $name]} continue
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" &&
+            ([$port getNet] eq "NULL" || ![llength [[$port getNet] getITerms]])} {
+            lappend unloaded $name
+        } else {
+            lappend faults $name
+        }
+    }
+    if {[llength $unloaded]} { puts "guard constraints: [llength $unloaded] unloaded input ports: $unloaded" }
+    if {[llength $faults]} {
+        error "guard constraints: FAIL, [llength $faults] lines in $stage/reports/check_setup.txt"
+    }
+    puts "guard constraints: pass"
+}

@@ -1,0 +1,207 @@
+# bpd_cluster clock tree
+
+source $::env(FLOW_ROOT)/flow/bpd_cluster/setup.tcl
+source $root/flow/bpd_cluster/corners.tcl
+stage_open place {SS FF}
+set chip [ord::get_db_block]
+set units [$chip getDbUnitsPerMicron]
+file mkdir $build/cts/reports
+
+# Read the partitions' insertion delay from their views
+# The tree builder balances each partition clock pin by this delay. A view
+# written before the partition's own tree gives none, and loads the clock pin
+# with every register of the partition (480 fF), so the stage stops there.
+foreach corner {SS FF} {
+    set insertion [view_insertion $partition_timing_views/bpd_partition_[string tolower $corner].lib]
+    puts [format "cts: partition view %s gives an insertion delay of %.1f ps" $corner $insertion]
+    if {$insertion == 0} {
+        error "cts: FAIL, the $corner view in $partition_timing_views has no clock tree; write it from the routed partition"
+    }
+}
+
+# Move each root gate onto its partition's clock pin
+# The gate stays in its half of the channel; only its x follows the pin, so
+# the gated net to the partition is a short vertical stub.
+set root_gates {}
+foreach name [concat [lrange $south_row 1 end] $north_row] {
+    set index [string range $name 6 end]
+    set gate [$chip findInst "u_root_gate$index.u_gate.u_icg"]
+    if {$gate eq "NULL"} { error "cts: no root gate for $name" }
+    set pin [[$chip findInst $name] findITerm core_clk]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
+    set was [lindex [$gate getLocation] 0]
+    $gate setLocation $x [lindex [$gate getLocation] 1]
+    lappend root_gates $gate
+    puts [format "cts: root gate of %s moved %.2f um to x %.2f" $name [expr {($x - $was) / double($units)}] \
+        [expr {$x / double($units)}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Lay the core_clk trunk along the channel
+# The tree builder strings 300 to 450 um of trunk along the channel without a
+# repeater (200 to 300 ps each) and ends up with over 400 ps of skew. The trunk
+# is therefore laid by hand: a repeater line from the west pin to the middle
+# of the channel, then a binary tree along the channel to eight taps of equal
+# depth, each 109 um apart. Every clock pin of core_clk hangs on the nearest
+# tap, and the builder grows a balanced tree under each tap.
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set width_um [expr {[[$chip getDieArea] xMax] / double($units)}]
+set side [expr {[[[ord::get_db] findMaster bpd_partition] getWidth] / double($units)}]
+set trunk_y [expr {$core_margin + $side + $channel_height / 2.0}]
+set trunk_step 75.0
+set trunk_count 0
+proc trunk_buffer {x y input} {
+    global chip master units trunk_count
+    set inst [odb::dbInst_create $chip $master "clock_trunk_$trunk_count"]
+    set net [odb::dbNet_create $chip "clock_trunk_net_$trunk_count"]
+    $net setSigType CLOCK
+    incr trunk_count
+    $inst setLocation [expr {round($x * $units - [$master getWidth] / 2)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    return $net
+}
+
+# Run a repeater line from a net at x0 to x1, ending in a buffer at x1
+proc trunk_line {input x0 x1} {
+    global trunk_y trunk_step
+    set count [expr {max(1, int(ceil(abs($x1 - $x0) / $trunk_step)))}]
+    set net $input
+    for {set i 1} {$i <= $count} {incr i} {
+        set net [trunk_buffer [expr {$x0 + ($x1 - $x0) * $i / double($count)}] $trunk_y $net]
+    }
+    return $net
+}
+
+# Take every clock pin off the port's net
+set clock_net [[$chip findBTerm core_clk] getNet]
+set clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    lappend clock_pins $iterm
+    $iterm disconnect
+}
+set port_box [[$chip findBTerm core_clk] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units}]
+set left [expr {$core_margin + 1.0}]
+set right [expr {$width_um - $core_margin - 1.0}]
+set middle [expr {($left + $right) / 2.0}]
+set root_net [trunk_buffer $left $port_y $clock_net]
+set root_net [trunk_buffer $left $trunk_y $root_net]
+set middle_net [trunk_line $root_net $left $middle]
+
+# Split the channel in halves three times; each branch ends at the centre of
+# its stretch
+set taps [list [list $middle_net $left $right]]
+for {set level 0} {$level < 3} {incr level} {
+    set next {}
+    foreach tap $taps {
+        lassign $tap net x0 x1
+        set centre [expr {($x0 + $x1) / 2.0}]
+        foreach {a b} [list $x0 $centre $centre $x1] {
+            lappend next [list [trunk_line $net $centre [expr {($a + $b) / 2.0}]] $a $b]
+        }
+    }
+    set taps $next
+}
+
+# Hang each clock pin on the nearest tap that feeds a root gate
+# A tap without a partition would be balanced to a latency well short of the
+# partitions' insertion delay, so its stretch goes to a neighbour. The
+# unloaded branches stay as dummy loads that keep the trunk symmetric.
+set feeding {}
+foreach gate $root_gates {
+    set gate_x [expr {[lindex [box_centre [$gate getBBox]] 0] / double($units)}]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net x0 x1
+        set distance [expr {abs($gate_x - ($x0 + $x1) / 2.0)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
+    if {$best ni $feeding} { lappend feeding $best }
+}
+set unloaded [llength [lmap tap $taps { if {$tap in $feeding} continue; set tap }]]
+set taps $feeding
+foreach iterm $clock_pins {
+    lassign [box_centre [$iterm getBBox]] x y
+    set x [expr {$x / double($units)}]
+    set best ""
+    foreach tap $taps {
+        lassign $tap net x0 x1
+        set distance [expr {abs($x - ($x0 + $x1) / 2.0)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+set tap_nets [lmap tap $taps { lindex $tap 0 }]
+puts [format "cts: trunk of %d buffers at y %.2f, %d clock pins on %d taps, %d taps unloaded" $trunk_count $trunk_y \
+    [llength $clock_pins] [llength $tap_nets] $unloaded]
+detailed_placement
+set tap_names [lmap net $tap_nets { $net getName }]
+foreach net [get_nets clock_trunk_net_*] {
+    if {[get_full_name $net] ni $tap_names} { set_dont_touch $net }
+}
+set_dont_touch [get_cells clock_trunk_*]
+
+# Build the trees under the taps and ring_clk's in the hub
+# BUFx12 on M5 and a sink slew aim below the typical corner's 60 ps limit
+# follow the partition's tree.
+set tree_buffers {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set ring_net [[[$chip findBTerm ring_clk] getNet] getName]
+clock_tree_synthesis -clk_nets [concat $tap_names [list $ring_net]] \
+    -root_buf BUFx12f_ASAP7_75t_R -buf_list $tree_buffers -max_slew 70 -max_skew 40 -apply_ndr root_only
+set_propagated_clock [all_clocks]
+global_connect
+estimate_parasitics -placement
+report_clock_skew > $build/cts/reports/clock_skew_tree.txt
+report_clock_latency > $build/cts/reports/clock_latency_tree.txt
+
+# Write the late arrival at each root gate and at its partition's clock pin
+set out [open $build/cts/reports/root_gates.txt w]
+puts $out "# partition gate_clock_ps partition_clock_ps"
+foreach gate $root_gates {
+    regexp {u_root_gate([0-9]+)} [$gate getName] -> index
+    set times {}
+    foreach pin [list [$gate getName]/CLK u_part$index/core_clk] {
+        lappend times [format %.1f [get_property [get_pins $pin] arrival_max_rise]]
+    }
+    puts $out "u_part$index [join $times { }]"
+}
+close $out
+puts [exec cat $build/cts/reports/root_gates.txt]
+
+# Count port budgets from the mean arrival of the built tree
+set ::clock_tree_built 1
+stage_constrain
+estimate_parasitics -placement
+
+# Repair setup and hold at the slow and fast corners
+set hold_margin 10
+repair_design
+repair_timing -setup -skip_vt_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
+# Stop at an illegal cell, a loose supply pin or a constraint gap
+puts "guard placement: every cell legal on its row and site"
+check_placement -verbose
+puts "guard placement: pass"
+flow_check_supplies cts
+stage_check_constraints cts
+
+flow_save cts
+stage_report cts
