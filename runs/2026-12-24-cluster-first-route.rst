@@ -1,8 +1,8 @@
 First clock tree and route of the cluster
 =========================================
 
-Run C3: ``make route-bpd_cluster THREADS=6`` on commit d296304 with the
-flow scripts of the following commit, using partition timing views written
+Run C3: ``make route-bpd_cluster THREADS=6`` with the RTL of commit bd9cc07 and
+the flow scripts of commit f8047e3, using partition timing views written
 from the routed partition (run P3) with the clock propagated. The views of
 the placed partition carry no clock tree (zero insertion delay, a 483 fF
 clock pin), and the clock-tree stage now stops on them.

@@ -12,8 +12,8 @@ holds the register-ring node and gates each partition's clock.
 
 **Status: not signed off.** Both levels are synthesized at full size and
 placed on their floorplans at 941 ps. The partition is routed to GDS and
-has had a whole sign-off run, which fails on IR drop, one DRC rule and the
-missing run record; the cluster is routed with timing, slew and router
+has had a whole sign-off run, which fails on IR drop and the missing run
+record; the cluster is routed with timing, slew and router
 misses. The figures below come from the run named in each row; see
 `runs/`.
 
@@ -31,7 +31,7 @@ misses. The figures below come from the run named in each row; see
 | idle power | at most 15% of full load | not measured | |
 | typical-load power | at most 45% of full load | not measured | |
 | static IR drop at 1.25 x full load | at most 3% per rail | partition alone 1.06% at the workload's power against its 0.8% share; sum not measured | P3 |
-| sign-off | SIGNOFF PASS at both levels | partition: FAIL on IR drop, DRC (M4.S.2) and record, 26 checks pass; cluster: not run whole | P3 |
+| sign-off | SIGNOFF PASS at both levels | partition: FAIL on IR drop and the missing record (DRC passed after a re-stream); cluster: not run whole | P3 |
 
 ## Layout of the repository
 
