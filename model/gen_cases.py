@@ -118,7 +118,7 @@ def write_cluster_case(out, name, writes, streams, outcomes):
                 "partition 0 packets in window order, then partitions 1 to 7")
 
 
-# Decoding helpers
+# Decoding functions
 
 def configure(writes):
     regs = model.RegisterFile()

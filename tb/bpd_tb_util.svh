@@ -1,4 +1,4 @@
-// Bench helpers shared by both testbenches
+// Bench tasks for both testbenches
 
 int    errors = 0;
 int    max_errors = 10;
