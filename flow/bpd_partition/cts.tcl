@@ -68,6 +68,25 @@ proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Centre of the core grid's nearest VDD/VSS M5 strap pair at or beyond x on
+# the given side (1 east, -1 west) that crosses row height y
+proc nearest_strap {x y side} {
+    global chip
+    set best ""
+    foreach wire [[$chip findNet VDD] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box yMin] > $y || [$box yMax] < $y} continue
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {($centre - $x) * $side < 0} continue
+            if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+        }
+    }
+    if {$best eq ""} { error "cts: no M5 strap beside x=$x y=$y" }
+    # The VSS strap lies 0.192 um east of its VDD partner
+    return [expr {$best + round(0.096 * [$chip getDbUnitsPerMicron])}]
+}
+
 # Group the pins by bank
 set banks [dict create]
 foreach {iterm name} $bank_clocks {
@@ -104,14 +123,21 @@ dict for {bank pins} $banks {
         }
     }
 
-    # Place the buffer just outside the halo, on the pins' side
+    # Place the buffer outside the halo, on the pins' side, centred under the
+    # first core strap pair beyond the halo. At the halo's edge the buffer
+    # hung on several microns of bare M1/M2 rail, whose drop was the
+    # partition's worst (run P3: 0.93% VDD, 1.06% VSS at these buffers).
     set macro_box [$inst getBBox]
     set gap [expr {round(($macro_halo_x + 0.5) * $units)}]
+    set half [expr {[$bank_buffer getWidth] / 2}]
     if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-        set x [expr {[$macro_box xMax] + $gap}]
+        set edge [expr {[$macro_box xMax] + $gap}]
+        set strap [nearest_strap $edge $pin_y 1]
     } else {
-        set x [expr {[$macro_box xMin] - $gap - [$bank_buffer getWidth]}]
+        set edge [expr {[$macro_box xMin] - $gap}]
+        set strap [nearest_strap $edge $pin_y -1]
     }
+    set x [expr {$strap - $half}]
     set buffer [odb::dbInst_create $chip $bank_buffer "bank_clock_buffer_$count"]
     set net [odb::dbNet_create $chip "bank_clock_$count"]
     $net setSigType CLOCK
