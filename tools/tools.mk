@@ -4,9 +4,11 @@ SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SYNTH_EFFORT ?= high
 
-# Synthesis: $(call synth_run,top,files,sdc,out,smallest kept module,optimise across (0/1),blackboxes,their libs,their lefs)
+# Synthesis: $(call synth_run,top,files,sdc,out,smallest kept module,optimise across (0/1),blackboxes,their libs,their lefs,
+# registers kept off inferred clock gates)
 synth_run = mkdir -p $4 && FLOW_ROOT=$(CURDIR) SYNTH_TOP=$1 SYNTH_FILES="$2" SYNTH_SDC=$3 SYNTH_OUT=$4 \
 	SYNTH_KEEP_SIZE=$5 SYNTH_ACROSS=$6 SYNTH_BLACKBOXES="$7" SYNTH_EXTRA_LIBS="$8" SYNTH_EXTRA_LEFS="$9" \
+	SYNTH_GATE_EXCEPT="$(10)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_TOOL) tools/synth.tcl > $4/synth.log 2>&1
 
