@@ -10,7 +10,7 @@ OPEN_TOOL ?= openroad
 
 .PHONY: synth floorplan place abstract pictures check-floorplan
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
-.PHONY: cts-bpd_partition route-bpd_partition final-bpd_partition
+.PHONY: cts-bpd_partition route-bpd_partition final-bpd_partition views-bpd_partition
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
@@ -79,12 +79,23 @@ $(PART)/final/final.gds: $(PART)/route/bpd_partition.odb $(call stale,$(PART)/st
 	$(call pnr_run,bpd_partition,flow/bpd_partition/final.tcl,$(PART)/final/final.log)
 	$(call record,$(PART)/stamps/final,$(PART_FINAL_INPUTS))
 
+# Hand-off views of the routed partition, one corner in each session
+PART_VIEWS_INPUTS := $(PART_LATE_INPUTS) flow/bpd_partition/views.tcl constraints/bpd_partition/abstract.sdc
+
+$(PART)/views/bpd_partition_ss.lib: $(PART)/final/final.gds $(call stale,$(PART)/stamps/views,$(PART_VIEWS_INPUTS))
+	mkdir -p $(PART)/views
+	for corner in FF TT SS; do \
+	  VIEW_CORNER=$$corner $(call pnr_run,bpd_partition,flow/bpd_partition/views.tcl,$(PART)/views/views_$$corner.log) || exit 1; \
+	done
+	$(call record,$(PART)/stamps/views,$(PART_VIEWS_INPUTS))
+
 synth-bpd_partition: $(PART)/synth/synth.v
 floorplan-bpd_partition: $(PART)/floorplan/bpd_partition.odb
 place-bpd_partition: $(PART)/place/bpd_partition.odb
 cts-bpd_partition: $(PART)/cts/bpd_partition.odb
 route-bpd_partition: $(PART)/route/bpd_partition.odb
 final-bpd_partition: $(PART)/final/final.gds
+views-bpd_partition: $(PART)/views/bpd_partition_ss.lib
 abstract: $(PART)/abstract/bpd_partition.lef
 
 # Cluster
@@ -92,13 +103,20 @@ TOP := $(BUILD)/bpd_cluster
 TOP_SDC := $(sort $(wildcard constraints/bpd_cluster/*.sdc))
 PART_VIEWS := $(PART)/abstract/bpd_partition.lef
 TOP_SYNTH_INPUTS := $(RTL) constraints/bpd_cluster/func.sdc tools/synth.tcl flow/common/kit.tcl
-TOP_FLOORPLAN_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl \
+TOP_FLOORPLAN_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flow/bpd_cluster/scan.tcl \
 	flow/bpd_cluster/floorplan.tcl flow/bpd_cluster/pdn.tcl
-TOP_PLACE_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flow/bpd_cluster/place.tcl
+TOP_PLACE_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flow/bpd_cluster/scan.tcl flow/bpd_cluster/place.tcl
+
+# The correction output stage loads on m_axis_cor_tready, which arrives late
+# in the cycle. Behind an inferred clock gate that enable would have to meet
+# the gate's clock, about 130 ps ahead of the registers' (run C3), so these
+# registers keep their multiplexers.
+TOP_GATE_EXCEPT := u_merger.u_output.head u_merger.u_output.spare
 
 $(TOP)/synth/synth.v: $(PART_VIEWS) $(call stale,$(TOP)/stamps/synth,$(TOP_SYNTH_INPUTS))
 	$(call synth_run,bpd_cluster,$(abspath $(RTL)),$(CURDIR)/constraints/bpd_cluster/func.sdc,$(CURDIR)/$(TOP)/synth,0,0,\
-		bpd_partition,$(CURDIR)/$(PART)/abstract/bpd_partition_ss.lib,$(CURDIR)/$(PART)/abstract/bpd_partition.lef)
+		bpd_partition,$(CURDIR)/$(PART)/abstract/bpd_partition_ss.lib,$(CURDIR)/$(PART)/abstract/bpd_partition.lef,\
+		$(TOP_GATE_EXCEPT))
 	$(call record,$(TOP)/stamps/synth,$(TOP_SYNTH_INPUTS))
 
 $(TOP)/floorplan/bpd_cluster.odb: $(TOP)/synth/synth.v $(PART_VIEWS) $(call stale,$(TOP)/stamps/floorplan,$(TOP_FLOORPLAN_INPUTS))
@@ -116,16 +134,16 @@ floorplan-bpd_cluster: $(TOP)/floorplan/bpd_cluster.odb
 place-bpd_cluster: $(TOP)/place/bpd_cluster.odb
 
 # Clock tree and routing of the cluster
-# TOP_TIMING_VIEWS can name a folder of partition views other than the
-# abstract's, such as views written from the routed partition.
-.PHONY: cts-bpd_cluster route-bpd_cluster
-TOP_TIMING_VIEWS ?= $(PART)/abstract
+# The tree and the routing time the partitions by the views of the routed
+# partition, whose clock tree sets the insertion delay that the top balances.
+.PHONY: cts-bpd_cluster route-bpd_cluster eco-bpd_cluster final-bpd_cluster
+TOP_TIMING_VIEWS ?= $(PART)/views
 TOP_LATE_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flow/bpd_cluster/corners.tcl \
 	$(TOP_TIMING_VIEWS)/bpd_partition_ss.lib $(TOP_TIMING_VIEWS)/bpd_partition_ff.lib
 TOP_CTS_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/cts.tcl
 TOP_ROUTE_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/route.tcl
 
-$(TOP)/cts/bpd_cluster.odb: $(TOP)/place/bpd_cluster.odb $(call stale,$(TOP)/stamps/cts,$(TOP_CTS_INPUTS))
+$(TOP)/cts/bpd_cluster.odb: $(TOP)/place/bpd_cluster.odb $(PART)/views/bpd_partition_ss.lib $(call stale,$(TOP)/stamps/cts,$(TOP_CTS_INPUTS))
 	mkdir -p $(TOP)/cts
 	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/cts.tcl,$(TOP)/cts/cts.log)
 	$(call record,$(TOP)/stamps/cts,$(TOP_CTS_INPUTS))
@@ -140,8 +158,28 @@ $(TOP)/route/bpd_cluster.png: $(TOP)/route/bpd_cluster.odb $(call stale,$(TOP)/s
 	PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
 	$(call record,$(TOP)/stamps/route_picture,flow/common/picture.tcl)
 
+# Repair on the routed layout, fill, GDS with the partitions' layouts, and
+# the bump feed points that sign-off's drop analysis takes
+TOP_ECO_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/eco.tcl
+TOP_FINAL_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/final.tcl flow/common/stream.py
+
+$(TOP)/eco/bpd_cluster.odb: $(TOP)/route/bpd_cluster.odb $(call stale,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS))
+	mkdir -p $(TOP)/eco
+	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/eco.tcl,$(TOP)/eco/eco.log)
+	$(call record,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS))
+
+$(TOP)/final/final.gds: $(TOP)/eco/bpd_cluster.odb $(PART)/views/bpd_partition_ss.lib $(call stale,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS))
+	mkdir -p $(TOP)/final
+	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/final.tcl,$(TOP)/final/final.log)
+	$(call record,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS))
+
+signoff/bpd_cluster.bumps.toml: $(TOP)/final/final.gds scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $(TOP)/final/final.def $@
+
 cts-bpd_cluster: $(TOP)/cts/bpd_cluster.odb
 route-bpd_cluster: $(TOP)/route/bpd_cluster.odb $(TOP)/route/bpd_cluster.png
+eco-bpd_cluster: $(TOP)/eco/bpd_cluster.odb
+final-bpd_cluster: $(TOP)/final/final.gds signoff/bpd_cluster.bumps.toml
 
 # Pictures of the placed levels
 pictures: $(PART)/place/bpd_partition.png $(TOP)/place/bpd_cluster.png

@@ -30,7 +30,7 @@ port                              dir  clock  function
 ``ring_out_valid``                out  ring
 ``scan_en``                       in          scan shift enable
 ``scan_in[7:0]``                  in          chain inputs
-``scan_out[7:0]``                 out         chain outputs, 0 before scan
+``scan_out[7:0]``                 out         chain outputs, not reset
 ================================  ===  =====  ================================
 
 Both streams follow AXI4-Stream: a beat transfers on a rising ``core_clk``

@@ -412,6 +412,23 @@ Each reset is synchronized into both domains by a two-flop synchronizer.
 Every flop has a synchronous reset or none, because ASAP7's scan flops have
 no asynchronous reset.
 
+Scan
+----
+
+Every flop but the synchronizers' is a scan flop after the floorplan. The
+partition has seven chains, stitched by location after the first global
+placement. The top has eight: chain k runs from ``scan_in[k]`` through about
+half of the top's flops nearest partition k, a lockup latch, the seven
+chains of partition k in order, a second lockup latch on the partition's
+clock, and the other half, to ``scan_out[k]``. The ring clock's flops head
+chain 0, with a lockup latch before the core clock's. Each lockup latch is
+open while its clock is low, so it holds the launching flop's bit for half
+a period across the skew between the top's clock and a partition's gated
+clock. ASAP7's scan flops shift through QN, so a chain inverts at every
+stage. The RTL ties the scan outputs low; after stitching each follows the
+last flop of its chain, which has no reset, so it is unknown until the
+first shift.
+
 Floorplan
 ---------
 

@@ -1,5 +1,5 @@
 # bpd_cluster: configuration that follows the implementation
-include = "signoff/bpd_cluster.limits.toml"
+include = ["signoff/bpd_cluster.limits.toml", "signoff/bpd_cluster.bumps.toml"]
 design = "designs/bpd_cluster.json"
 
 [files]
@@ -17,9 +17,9 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "bpd_partition"
-lef = "build/bpd_partition/abstract/bpd_partition.lef"
-gds = "build/bpd_partition/final/final.gds"
-lib = { slow = "build/bpd_partition/abstract/bpd_partition_ss.lib", typical = "build/bpd_partition/abstract/bpd_partition_tt.lib", fast = "build/bpd_partition/abstract/bpd_partition_ff.lib" }
+lef = "build/bpd_partition/views/bpd_partition.lef"
+gds = "build/bpd_partition/views/bpd_partition.gds"
+lib = { slow = "build/bpd_partition/views/bpd_partition_ss.lib", typical = "build/bpd_partition/views/bpd_partition_tt.lib", fast = "build/bpd_partition/views/bpd_partition_ff.lib" }
 
 [[mode]]
 name = "func"
@@ -34,6 +34,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where the scan chains cross between the top's clock and a partition's gated clock"
 
 [[timing.port]]
 name = "s_axis_syn_*"

@@ -81,7 +81,10 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 # Asynchronous resets
 # Both resets are asserted asynchronously and only ever reach two-flop
 # synchronizers in each domain, so they are bounded like a crossing and get
-# no hold check.
-set_input_delay {*}$core_outside 0 [get_ports {core_rst_n ring_rst_n}]
+# no hold check. The bound ignores clock latency at the capture end, so the
+# input delay is counted from the clock's source edge, not from the mean
+# register arrival.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

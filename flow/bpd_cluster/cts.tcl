@@ -36,6 +36,14 @@ foreach name [concat [lrange $south_row 1 end] $north_row] {
     lappend root_gates $gate
     puts [format "cts: root gate of %s moved %.2f um to x %.2f" $name [expr {($x - $was) / double($units)}] \
         [expr {$x / double($units)}]]
+
+    # Set the chain's lockup on the partition's clock beside the gate, so that
+    # the gated net stays a short stub; placed where its data lead, it
+    # stretched that net over 100 um and the gate's slew over 2 ns.
+    set lockup [$chip findInst "scan_lockup_out$index"]
+    if {$lockup ne "NULL"} {
+        $lockup setLocation [expr {$x + [[$gate getMaster] getWidth]}] [lindex [$gate getLocation] 1]
+    }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -160,7 +168,19 @@ set_dont_touch [get_cells clock_trunk_*]
 # follow the partition's tree.
 set tree_buffers {BUFx12f_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set ring_net [[[$chip findBTerm ring_clk] getNet] getName]
-clock_tree_synthesis -clk_nets [concat $tap_names [list $ring_net]] \
+
+# List the larger gated nets of the top too: the builder grows a tree only on
+# the nets named, and a unit gate alone reaches about twelve registers within
+# the slew aim. The root gates' nets are stubs to the partitions' pins and
+# stay out.
+set gated_names {}
+foreach inst [$chip getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $root_gates} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] > 13} { lappend gated_names [$net getName] }
+}
+puts "cts: [llength $gated_names] gated nets of the top get trees of their own"
+clock_tree_synthesis -clk_nets [concat $tap_names [list $ring_net] $gated_names] \
     -root_buf BUFx12f_ASAP7_75t_R -buf_list $tree_buffers -max_slew 70 -max_skew 40 -apply_ndr root_only
 set_propagated_clock [all_clocks]
 global_connect

@@ -75,58 +75,18 @@ foreach {name row column} $partitions {
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
     -halo_width_x $partition_halo_x -halo_width_y $partition_halo_y
 
-# Regions of the top's units
-# Each partition's root gate and spine stages stay in the channel beside its
-# pin edge: the lower half of the channel for the south row, the upper half
-# for the north row, and all of it under the notch. The hub fills the south
-# row's west slot, and the syndrome intake sits at the east end of the channel
-# below the syndrome pins.
-set channel_bottom [expr {$south_top + $partition_halo_y}]
-set channel_middle [expr {$south_top + $channel_height / 2.0}]
-set channel_top [expr {$north_bottom - $partition_halo_y}]
-set notch_channel_top [expr {$notch_y - $core_margin}]
-proc make_region {name box patterns} {
-    global chip units
-    set region [odb::dbRegion_create $chip $name]
-    $region setRegionType INCLUSIVE
-    lassign $box left bottom right top
-    odb::dbBox_create $region [expr {round($left * $units)}] [expr {round($bottom * $units)}] \
-        [expr {round($right * $units)}] [expr {round($top * $units)}]
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach inst [$chip getInsts] {
-        set inst_name [$inst getName]
-        if {[[$inst getMaster] isBlock]} continue
-        foreach pattern $patterns {
-            if {[string match $pattern $inst_name]} {
-                $group addInst $inst
-                incr count
-                break
-            }
-        }
-    }
-    if {$count == 0} { error "floorplan: region $name holds no cells ($patterns)" }
-    puts [format "floorplan: region %s holds %d cells in %.1f %.1f %.1f %.1f" $name $count {*}$box]
-}
-foreach {name row column} $partitions {
-    set index [string range $name 6 end]
-    set left [slot_x $column]
-    set right [expr {$left + $side}]
-    if {$row eq "north"} {
-        set box [list $left $channel_middle $right $channel_top]
-    } elseif {$column < [llength $north_row]} {
-        set box [list $left $channel_bottom $right $channel_middle]
-    } elseif {$column == [llength $south_row] - 1} {
-        set right [expr {$left + $side / 2.0}]
-        set box [list $left $channel_bottom $right $notch_channel_top]
-    } else {
-        set box [list $left $channel_bottom $right $notch_channel_top]
-    }
-    make_region stages$index $box [lmap unit $partition_units { set _ "$unit$index\[./\]*" }]
-}
+# Swap in the scan flops and put every clock gate's test input on scan_en
+scan_swap $scan_exclude scan_en
+scan_connect_gates scan_en
+
+# Placement of the top's units
+# The top's cells get no regions. The placer keeps each partition's root gate
+# and spine stages in the channel at its pin edge, the hub in the south row's
+# west slot and the intake under the syndrome pins by their wiring alone.
+# Regions closed the channel and the hub to every cell that the flow adds
+# later (port, clock-tree, repair and hold buffers, lockups), which then
+# crowded into the few free rows at the channel's west end (run C3).
 set last [expr {[llength $south_row] - 1}]
-make_region intake [list [expr {[slot_x $last] + $side / 2.0}] $channel_bottom $inner_right $notch_channel_top] $intake_units
-make_region hub [list $inner_left $core_margin [expr {$inner_left + $side}] [expr {$south_top - $partition_halo_y}]] $hub_units
 
 # Pins
 # The syndrome stream enters on the notch's south edge right above the

@@ -6,6 +6,11 @@ flow_open floorplan
 # Place the top's cells round the fixed partitions
 global_placement -timing_driven -density $place_density
 
+# Stitch the chains through the partitions by location
+file mkdir $build/place
+scan_stitch_top $scan_partitions ring_clk core_clk scan_in scan_out $build/place/scan_chains.txt
+global_placement -timing_driven -incremental -density $place_density
+
 # Repair and legalize
 estimate_parasitics -placement
 buffer_ports -buffer_cell $kit_port_buffer

@@ -5,6 +5,8 @@ set root $::env(FLOW_ROOT)
 set build $::env(FLOW_BUILD)
 source $root/flow/common/kit.tcl
 source $root/flow/common/flow.tcl
+source $root/flow/common/scan.tcl
+source $root/flow/bpd_cluster/scan.tcl
 
 # Inputs
 set netlist $build/synth/synth.v
@@ -41,10 +43,6 @@ set tap_distance 25
 set south_row {hub u_part0 u_part1 u_part2 u_part3 u_part4}
 set north_row {u_part5 u_part6 u_part7}
 
-# Units of the top by instance name
-set hub_units {u_merger* u_ring_node* u_ring_bridge* u_reg_ctrl* u_reset_ctrl*}
-set intake_units {u_syn_intake*}
-set partition_units {u_root_gate u_syn_tap u_cor_stage u_reg_stage}
 
 # Pin groups on the west edge, south to north
 set west_pins {
@@ -57,3 +55,8 @@ set notch_pins {s_axis_syn_tdata[*] s_axis_syn_tvalid s_axis_syn_tready s_axis_s
 
 # Placement of the top's own cells
 set place_density 0.60
+
+# Scan
+# Synchronizer flops stay off the chains, so no chain ends on a first stage.
+set scan_exclude {*.meta$* *.sync$*}
+set scan_partitions {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}

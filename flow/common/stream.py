@@ -45,9 +45,13 @@ if top_cell.name != top:
 print(f"stream: read {def_file}, top cell {top_cell.name}")
 
 # Read the cells' own layouts
+# A hardened block's layout holds the standard cells again; the first
+# definition of a cell stands, so no cell gets its shapes twice.
 cells = pya.Layout()
+cell_options = pya.LoadLayoutOptions()
+cell_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
 for path in cell_files:
-    cells.read(path)
+    cells.read(path, cell_options)
     print(f"stream: read {path}")
 
 # Put each cell's layout in place of its LEF view
