@@ -108,3 +108,14 @@ that measures them has run.
      - 134 (router)
      - 21,002 own cells
      - ``2026-12-24-cluster-first-route.rst``
+   * - P5
+     - 426e20a
+     - bpd_partition
+     - GDS, whole sign-off run: PASS
+     - +39.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 47,335 cells placed, 58.4%, 141.48 um square
+     - ``2026-12-24-partition-signoff-pass.rst``
