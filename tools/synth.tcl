@@ -23,13 +23,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep instantiated gates, and infer more where they pay, except on the
-# registers that the flow names
-set gating [list -auto -cells ICGx1_ASAP7_75t_R -min_bits 8]
-if {[info exists ::env(SYNTH_GATE_EXCEPT)] && $::env(SYNTH_GATE_EXCEPT) ne ""} {
-    lappend gating -except $::env(SYNTH_GATE_EXCEPT)
-}
-set_clock_gating {*}$gating
+# Keep instantiated gates, and infer more where they pay
+set_clock_gating -auto -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 # Keep units apart for per-unit counts and for placement by name; where the
 # floorplan places units by name, keep their borders whole

@@ -4,11 +4,9 @@ SYNTH_TOOL ?= gatesyn
 PNR_TOOL ?= laypnr
 SYNTH_EFFORT ?= high
 
-# Synthesis: $(call synth_run,top,files,sdc,out,smallest kept module,optimise across (0/1),blackboxes,their libs,their lefs,
-# registers kept off inferred clock gates)
+# Synthesis: $(call synth_run,top,files,sdc,out,smallest kept module,optimise across (0/1),blackboxes,their libs,their lefs)
 synth_run = mkdir -p $4 && FLOW_ROOT=$(CURDIR) SYNTH_TOP=$1 SYNTH_FILES="$2" SYNTH_SDC=$3 SYNTH_OUT=$4 \
 	SYNTH_KEEP_SIZE=$5 SYNTH_ACROSS=$6 SYNTH_BLACKBOXES="$7" SYNTH_EXTRA_LIBS="$8" SYNTH_EXTRA_LEFS="$9" \
-	SYNTH_GATE_EXCEPT="$(10)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	$(SYNTH_TOOL) tools/synth.tcl > $4/synth.log 2>&1
 
@@ -16,12 +14,23 @@ synth_run = mkdir -p $4 && FLOW_ROOT=$(CURDIR) SYNTH_TOP=$1 SYNTH_FILES="$2" SYN
 pnr_run = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/build/$1 \
 	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $2 > $3 2>&1
 
+# Timing and layout checks: $(call check_run,script,log)
+# The layout tool times both levels flat in about 30 s a session and reads
+# its own databases, so it runs both check scripts.
+check_run = FLOW_ROOT=$(CURDIR) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $1 > $2 2>&1
+
 # Equivalence with the RTL: $(call equiv_run,top,design description,rtl files,netlist,synthesis hints,out,
 # outputs that only the layout drives,inputs held as name=value)
 EQUIV_BUDGET_S ?= 900
 equiv_run = FLOW_ROOT=$(CURDIR) EQUIV_TOP=$1 EQUIV_DESIGN=$(abspath $2) EQUIV_RTL="$(abspath $3)" \
 	EQUIV_NETLIST=$(abspath $4) EQUIV_HINTS=$(abspath $5) EQUIV_OUT=$6 EQUIV_REMOVED="$7" EQUIV_CONSTANTS="$8" \
 	EQUIV_THREADS=$(THREADS) EQUIV_BUDGET_S=$(EQUIV_BUDGET_S) bash tools/equiv.sh
+
+# Gate simulation, four states and zero delay. The runner names the top and
+# an argument file in SIM_TOP and SIM_FILES: $(sim_run) COMMAND
+SIM_TOOL ?= poppy
+SIM_THREADS ?= 2
+sim_run = SIM_COMMAND='$(SIM_TOOL) sim -nospecify --threads $(SIM_THREADS) --top "$$SIM_TOP" -f "$$SIM_FILES"'
 
 # Settings that a stage's content stamp must cover
 TOOL_SETTINGS = $(SYNTH_TOOL) $(PNR_TOOL) $(SYNTH_EFFORT)
