@@ -17,7 +17,8 @@ pnr_run = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/build/$1 \
 # Timing and layout checks: $(call check_run,script,log)
 # The layout tool times both levels flat in about 30 s a session and reads
 # its own databases, so it runs both check scripts.
-check_run = FLOW_ROOT=$(CURDIR) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $1 > $2 2>&1
+CHECK_THREADS ?= 4
+check_run = FLOW_ROOT=$(CURDIR) $(PNR_TOOL) -threads $(CHECK_THREADS) -no_splash -exit $1 > $2 2>&1
 
 # Equivalence with the RTL: $(call equiv_run,top,design description,rtl files,netlist,synthesis hints,out,
 # outputs that only the layout drives,inputs held as name=value)
