@@ -7,8 +7,9 @@ SIGNOFF_CORES ?= 3
 
 LEVELS := bpd_partition bpd_cluster
 
-# Sign-off function checks that CI runs on the sources of each level
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+# Sign-off function checks that CI runs on the sources of each level;
+# coverage joined them at RTL freeze
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 .PHONY: all model cases cases-check bench function early ci signoff clean
 .PHONY: $(foreach level,$(LEVELS),function-$(level) early-$(level)) equiv-bpd_partition
@@ -61,6 +62,55 @@ PART_HINTS := $(PART)/synth/hints
 
 equiv-bpd_partition: $(PART)/place/bpd_partition.odb
 	$(call equiv_run,bpd_partition,designs/bpd_partition.json,$(RTL),$(PART_NETLIST),$(PART_HINTS),$(PART)/equiv,scan_out,scan_en=0)
+
+# Own checks of the final netlists
+# A random pattern shifted through every chain, and the shortest reset from
+# an all-unknown state with no unknown control output after it
+GATESIM := $(BUILD)/gatesim
+GATE_KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_PART_NETLIST ?= $(PART)/final/bpd_partition.v
+GATE_TOP_NETLIST ?= $(TOP)/final/bpd_cluster.v
+GATE_PART_CHAINS ?= $(PART)/place/scan_chains.txt
+GATE_TOP_CHAINS ?= $(TOP)/place/scan_chains.txt
+
+.PHONY: gatesim scan-shift-bpd_partition scan-shift-bpd_cluster reset-x-bpd_partition reset-x-bpd_cluster
+gatesim: scan-shift-bpd_partition scan-shift-bpd_cluster reset-x-bpd_partition reset-x-bpd_cluster
+
+scan-shift-bpd_partition: $(PART)/final/final.gds
+	$(sim_run) $(PYTHON) scripts/scan_shift.py --level bpd_partition --netlist $(GATE_PART_NETLIST) \
+	  --chain-file $(GATE_PART_CHAINS) --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/scan-bpd_partition
+
+scan-shift-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
+	$(sim_run) $(PYTHON) scripts/scan_shift.py --level bpd_cluster --netlist $(GATE_TOP_NETLIST) \
+	  --partition-netlist $(GATE_PART_NETLIST) --chain-file $(GATE_TOP_CHAINS) \
+	  --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/scan-bpd_cluster
+
+reset-x-bpd_partition: $(PART)/final/final.gds
+	$(sim_run) $(PYTHON) scripts/reset_x.py --level bpd_partition --netlist $(GATE_PART_NETLIST) --register-read \
+	  --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/reset-bpd_partition
+
+reset-x-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
+	$(sim_run) $(PYTHON) scripts/reset_x.py --level bpd_cluster --netlist $(GATE_TOP_NETLIST) \
+	  --partition-netlist $(GATE_PART_NETLIST) --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/reset-bpd_cluster
+
+# Whole sign-off
+# Rebuilds both levels to GDS with their views and pictures, runs the sign-off
+# command on each level and then the own checks. It fails unless both levels
+# give SIGNOFF PASS and every own check passes; an open item counts as a miss.
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := gatesim flat-timing layout-targets power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
+
+signoff:
+	$(MAKE) final-bpd_partition views-bpd_partition final-bpd_cluster final-pictures
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff_$$level.log; \
+	  grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "signoff: own check $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Continuous integration
 # Each step runs in a make of its own with its log in build/ci. Steps that

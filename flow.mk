@@ -8,7 +8,7 @@ RTL := $(sort $(wildcard rtl/*.v))
 FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
 OPEN_TOOL ?= openroad
 
-.PHONY: synth floorplan place abstract pictures check-floorplan
+.PHONY: synth floorplan place abstract pictures final-pictures check-floorplan
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level))
 .PHONY: cts-bpd_partition route-bpd_partition final-bpd_partition views-bpd_partition
 
@@ -107,16 +107,9 @@ TOP_FLOORPLAN_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flo
 	flow/bpd_cluster/floorplan.tcl flow/bpd_cluster/pdn.tcl
 TOP_PLACE_INPUTS := $(FLOW_COMMON) $(TOP_SDC) flow/bpd_cluster/setup.tcl flow/bpd_cluster/scan.tcl flow/bpd_cluster/place.tcl
 
-# The correction output stage loads on m_axis_cor_tready, which arrives late
-# in the cycle. Behind an inferred clock gate that enable would have to meet
-# the gate's clock, about 130 ps ahead of the registers' (run C3), so these
-# registers keep their multiplexers.
-TOP_GATE_EXCEPT := u_merger.u_output.head u_merger.u_output.spare
-
 $(TOP)/synth/synth.v: $(PART_VIEWS) $(call stale,$(TOP)/stamps/synth,$(TOP_SYNTH_INPUTS))
 	$(call synth_run,bpd_cluster,$(abspath $(RTL)),$(CURDIR)/constraints/bpd_cluster/func.sdc,$(CURDIR)/$(TOP)/synth,0,0,\
-		bpd_partition,$(CURDIR)/$(PART)/abstract/bpd_partition_ss.lib,$(CURDIR)/$(PART)/abstract/bpd_partition.lef,\
-		$(TOP_GATE_EXCEPT))
+		bpd_partition,$(CURDIR)/$(PART)/abstract/bpd_partition_ss.lib,$(CURDIR)/$(PART)/abstract/bpd_partition.lef)
 	$(call record,$(TOP)/stamps/synth,$(TOP_SYNTH_INPUTS))
 
 $(TOP)/floorplan/bpd_cluster.odb: $(TOP)/synth/synth.v $(PART_VIEWS) $(call stale,$(TOP)/stamps/floorplan,$(TOP_FLOORPLAN_INPUTS))
@@ -181,8 +174,19 @@ route-bpd_cluster: $(TOP)/route/bpd_cluster.odb $(TOP)/route/bpd_cluster.png
 eco-bpd_cluster: $(TOP)/eco/bpd_cluster.odb
 final-bpd_cluster: $(TOP)/final/final.gds signoff/bpd_cluster.bumps.toml
 
-# Pictures of the placed levels
+# Pictures of the placed and final levels
 pictures: $(PART)/place/bpd_partition.png $(TOP)/place/bpd_cluster.png
+final-pictures: $(PART)/final/bpd_partition.png $(TOP)/final/bpd_cluster.png
+
+$(PART)/final/bpd_partition.png: $(PART)/final/final.gds $(call stale,$(PART)/stamps/final_picture,flow/common/picture.tcl)
+	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(PART)/final/final.def PICTURE_LEFS= PICTURE_PNG=$@ \
+	PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
+	$(call record,$(PART)/stamps/final_picture,flow/common/picture.tcl)
+
+$(TOP)/final/bpd_cluster.png: $(TOP)/final/final.gds $(call stale,$(TOP)/stamps/final_picture,flow/common/picture.tcl)
+	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(TOP)/final/final.def PICTURE_LEFS=$(CURDIR)/$(PART_VIEWS) PICTURE_PNG=$@ \
+	PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
+	$(call record,$(TOP)/stamps/final_picture,flow/common/picture.tcl)
 
 $(PART)/place/bpd_partition.png: $(PART)/place/bpd_partition.odb $(call stale,$(PART)/stamps/picture,flow/common/picture.tcl)
 	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(PART)/place/bpd_partition.def PICTURE_LEFS= PICTURE_PNG=$@ \
@@ -201,3 +205,64 @@ check_floorplan = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/$(BUILD)/$1 CHECK_LEV
 check-floorplan: $(PART)/place/bpd_partition.odb $(TOP)/place/bpd_cluster.odb
 	$(call check_floorplan,bpd_partition,$(PART)/place/bpd_partition.def,$(PART)/place/scan_chains.txt)
 	$(call check_floorplan,bpd_cluster,$(TOP)/place/bpd_cluster.def,)
+
+# Own checks of the final layouts
+.PHONY: flat-timing layout-targets layout-targets-bpd_partition layout-targets-bpd_cluster
+
+# Flat timing of the cluster with eight copies of the partition
+# One session for each mode and corner, since corners loaded together mix
+# their latencies. Every session writes its figures, failing or not; the
+# target fails if any session does.
+FLAT_OUT ?= $(BUILD)/flat_timing
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_TOP_NETLIST ?= $(TOP)/final/bpd_cluster.v
+FLAT_TOP_SPEF ?= $(TOP)/final/bpd_cluster.spef
+FLAT_PART_NETLIST ?= $(PART)/views/bpd_partition.v
+FLAT_PART_SPEF ?= $(PART)/views/bpd_partition.spef
+FLAT_STAGES ?= $(TOP)/final/final.gds $(PART)/views/bpd_partition_ss.lib
+
+flat-timing: $(FLAT_STAGES)
+	rm -rf $(FLAT_OUT)
+	mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    echo "flat timing: $$mode mode at $$corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	    $(call check_run,scripts/flat_timing.tcl,$(FLAT_OUT)/$${mode}_$$corner.log) || status=1; \
+	    grep -h '^flat: ' $(FLAT_OUT)/$${mode}_$$corner.log | sed 's/^/    /'; \
+	  done; \
+	done; \
+	cat $(FLAT_OUT)/summary_*.txt > $(FLAT_OUT)/summary.txt; \
+	echo "flat timing: summary in $(FLAT_OUT)/summary.txt"; \
+	exit $$status
+
+# Layout targets that sign-off does not measure
+# Each run is a database, a corner and the sections judged there, joined by
+# colons, the sections by plus signs. The
+# partition's utilization is judged on the floorplan, where the specification
+# sizes the core; the routed figure stands in the final stage's summary.
+# $(call layout_targets,level,extra LEFs,runs)
+layout_targets = mkdir -p $(BUILD)/$1/targets; status=0; \
+	for run in $3; do \
+	  database=$${run%%:*}; rest=$${run\#*:}; corner=$${rest%%:*}; sections=$$(echo $${rest\#*:} | tr + ' '); \
+	  log=$(BUILD)/$1/targets/targets_$$(basename $$(dirname $$database))_$$corner.log; \
+	  TARGETS_LEVEL=$1 TARGETS_DB=$$database TARGETS_LEFS="$2" TARGETS_VIEWS=$(TOP_TIMING_VIEWS) \
+	  TARGETS_CORNER=$$corner TARGETS_SECTIONS="$$sections" \
+	  $(call check_run,scripts/layout_targets.tcl,$$log) || status=1; \
+	  grep -h '^target' $$log; \
+	done; \
+	exit $$status
+
+layout-targets: layout-targets-bpd_partition layout-targets-bpd_cluster
+
+layout-targets-bpd_partition: $(PART)/final/final.gds
+	@$(call layout_targets,bpd_partition,,$(PART)/floorplan/bpd_partition.odb:SS:utilization \
+	  $(PART)/final/bpd_partition.odb:SS:slvt+clocks $(PART)/final/bpd_partition.odb:FF:clocks)
+
+layout-targets-bpd_cluster: $(TOP)/final/final.gds
+	@$(call layout_targets,bpd_cluster,$(TOP_TIMING_VIEWS)/bpd_partition.lef,$(TOP)/final/bpd_cluster.odb:SS:channels+slvt+clocks \
+	  $(TOP)/final/bpd_cluster.odb:FF:clocks)

@@ -463,9 +463,10 @@ window at the cap      about 2,110       29 passes of 72 rows plus the tail and
                        cycles            the result read, against 2,550
 partition cells        about 38,000      first synthesis (``runs/``), six lanes
 partition flops        about 8,700
-partition side         142.56 um         cells, scan swap, taps and 3,441 um2
-                                         of macros at 53% utilization
-cluster outline        871.6 x 298.1 um  six slots of 145.2 um in the south row,
+partition side         141.48 um         cells, scan swap, taps and 3,441 um2
+                                         of macros at 53% utilization; 58.4%
+                                         once routed (run P5)
+cluster outline        874.8 x 299.2 um  six slots of 145.8 um in the south row,
                                          three in the north, 11.88 um channel
 cluster cells          about 320,000     eight partitions and 15,400 of the
                                          top's own
@@ -484,3 +485,20 @@ the cells. The top adds M7 straps and M8 and M9 straps for power only, fed
 at bumps on a 50 um pitch. The 3% IR-drop limit at 1.25 times full-load
 power is 2.4% at full load, shared as 0.8% in the partition and 1.6% in
 the top.
+
+The top's M8 and M9 straps are 1.6 um wide at a 6.4 um pitch, as dense as
+their spacing allows, because M9 has 0.4 ohm a square and each rail's bump
+feeds about 5,000 um2 at full load. The bumps stand on a 50 um grid over
+the whole L with VDD and VSS in a checkerboard; sign-off feeds each rail at
+points on its M9 straps under a 20 um pad. The partition's bank clock
+buffers sit under a core strap pair, since at the bank halo's edge their
+current ran through several microns of bare rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bd9cc07, the RTL of every layout run from P2 on.
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit message. The first full pass needed no
+change to the RTL: its misses were met in the constraints, the scan
+stitching and the clock tree.

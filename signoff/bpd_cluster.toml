@@ -31,9 +31,9 @@ sdc = ["constraints/bpd_cluster/shift.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement"
+reason = "scan chains are stitched after the first global placement, through the partitions' scan inputs"
 
 [[allow]]
 what = "latch"
@@ -92,3 +92,25 @@ input_ns = [0.0, 4.5]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.5]
+
+# Clock-domain crossings of the register ring's bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.request_toggle", "u_ring_bridge.acknowledge_toggle"]
+reason = "toggle handshake between the ring node and the register controller; each toggle passes a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_addr", "u_ring_node.access_target", "u_ring_node.access_write", "u_ring_node.access_wdata"]
+reason = "held by the ring node from before the request toggle until the acknowledge; the register controller takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.response_data"]
+reason = "held by the core side from before the acknowledge toggle; the bridge takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset input reaches only two-flop synchronizers, one in each domain"

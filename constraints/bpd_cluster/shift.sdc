@@ -37,10 +37,12 @@ set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
 
 # Clock crossings
-# core_clk and ring_clk stay asynchronous in shift, and each chain keeps to
-# one clock. Every crossing is a toggle handshake whose data are held until
-# the toggle has passed a two-flop synchronizer, so each path needs only to
-# arrive within one shift period; hold is not checked across the domains.
+# core_clk and ring_clk stay asynchronous in shift. Every functional
+# crossing is a toggle handshake whose data are held until the toggle has
+# passed a two-flop synchronizer, so each path needs only to arrive within
+# one shift period; hold is not checked across the domains. Chain 0 passes
+# between the clocks only through lockup latches, and the scan shift
+# simulation shifts through it with both clocks in phase.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -39,6 +39,90 @@ proc view_insertion {file} {
     return $latest
 }
 
+# Middle of the earliest and latest register arrival that a partition view
+# gives past its clock pin, at the smallest clock slew, in ps
+proc view_insertion_mid {file} {
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set firsts {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set pattern [string map [list TYPE $type] {timing_type : TYPE;[^\}]*?values\("([0-9.]+)"?,}]
+        if {![regexp $pattern $text -> first]} {
+            error "corners: no $type in $file"
+        }
+        lappend firsts $first
+    }
+    expr {([lindex $firsts 0] + [lindex $firsts 1]) / 2.0}
+}
+
+# Root gates of the partitions
+proc root_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^u_root_gate[0-9]+\.u_gate\.u_icg$} [$inst getName]]} { lappend gates $inst }
+    }
+    return $gates
+}
+
+# Whether a clock net lies below a tap, through buffers, inverters and gates
+proc below_tap {net tap} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $tap} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# How far, in ps, a tap's spine stages arrive ahead of the registers of the
+# partitions whose root gates hang on it; "" for a tap without both
+proc spine_offset {tap view_mid} {
+    set gates [root_gates]
+    set partitions {}
+    foreach iterm [$tap getITerms] {
+        set gate [$iterm getInst]
+        if {$gate in $gates && [regexp {u_root_gate([0-9]+)} [$gate getName] -> index]} {
+            lappend partitions [get_pins u_part$index/core_clk]
+        }
+    }
+    set spine {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(u_syn_tap|u_cor_stage|u_reg_stage|u_root_gate)[0-9]} [$inst getName]]} continue
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![below_tap [$clock getNet] $tap]} continue
+        lappend spine [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    }
+    if {![llength $partitions] || ![llength $spine]} { return "" }
+    set inside [lmap pin $partitions { expr {[get_property $pin arrival_max_rise] + $view_mid} }]
+    expr {[tcl::mathop::+ {*}$inside] / double([llength $inside]) - [tcl::mathop::+ {*}$spine] / double([llength $spine])}
+}
+
+# Put one buffer at the head of a tap's tree, leaving its root gates on the tap
+proc tap_delay {tap buffer} {
+    set gates [root_gates]
+    set loads {}
+    set driver ""
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm getInst] ni $gates} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set box [$driver getBBox]
+    insert_buffer -buffer_cell $buffer -load_pins $loads -buffer_name clock_delay -net_name clock_delay_net \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
 # Write the figures of a stage, hold included, to its summary
 proc stage_report {stage} {
     global build

@@ -30,6 +30,10 @@ foreach name [concat [lrange $south_row 1 end] $north_row] {
     set pin [[$chip findInst $name] findITerm core_clk]
     set pin_box [$pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    # Drive the partition's clock pin and the chain's two lockups from a
+    # stronger gate: the unit gate of the RTL left the lockups' clock pins at
+    # 102 ps of slew at TT against 60 (run C7).
+    $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
     set x [expr {$pin_x - [[$gate getMaster] getWidth] / 2}]
     set was [lindex [$gate getLocation] 0]
     $gate setLocation $x [lindex [$gate getLocation] 1]
@@ -37,12 +41,15 @@ foreach name [concat [lrange $south_row 1 end] $north_row] {
     puts [format "cts: root gate of %s moved %.2f um to x %.2f" $name [expr {($x - $was) / double($units)}] \
         [expr {$x / double($units)}]]
 
-    # Set the chain's lockup on the partition's clock beside the gate, so that
-    # the gated net stays a short stub; placed where its data lead, it
+    # Set the chain's lockups on the partition's clock beside the gate, so
+    # that the gated net stays a short stub; placed where its data led, one
     # stretched that net over 100 um and the gate's slew over 2 ns.
-    set lockup [$chip findInst "scan_lockup_out$index"]
-    if {$lockup ne "NULL"} {
-        $lockup setLocation [expr {$x + [[$gate getMaster] getWidth]}] [lindex [$gate getLocation] 1]
+    set beside [expr {$x + [[$gate getMaster] getWidth]}]
+    foreach lockup [list "scan_lockup_in$index" "scan_lockup_out$index"] {
+        set latch [$chip findInst $lockup]
+        if {$latch eq "NULL"} continue
+        $latch setLocation $beside [lindex [$gate getLocation] 1]
+        set beside [expr {$beside + [[$latch getMaster] getWidth]}]
     }
 }
 detailed_placement
@@ -57,6 +64,12 @@ estimate_parasitics -placement
 # tap, and the builder grows a balanced tree under each tap.
 proc box_centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "cts: [$net getName] has no driver"
 }
 set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set width_um [expr {[[$chip getDieArea] xMax] / double($units)}]
@@ -139,6 +152,7 @@ foreach gate $root_gates {
 }
 set unloaded [llength [lmap tap $taps { if {$tap in $feeding} continue; set tap }]]
 set taps $feeding
+set gate_taps {}
 foreach iterm $clock_pins {
     lassign [box_centre [$iterm getBBox]] x y
     set x [expr {$x / double($units)}]
@@ -151,7 +165,13 @@ foreach iterm $clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
+
+    # Hold the root gates off their taps until the trees below stand
+    if {[$iterm getInst] in $root_gates} {
+        lappend gate_taps $iterm $best
+    } else {
+        $iterm connect $best
+    }
 }
 set tap_nets [lmap tap $taps { lindex $tap 0 }]
 puts [format "cts: trunk of %d buffers at y %.2f, %d clock pins on %d taps, %d taps unloaded" $trunk_count $trunk_y \
@@ -184,6 +204,34 @@ clock_tree_synthesis -clk_nets [concat $tap_names [list $ring_net] $gated_names]
     -root_buf BUFx12f_ASAP7_75t_R -buf_list $tree_buffers -max_slew 70 -max_skew 40 -apply_ndr root_only
 set_propagated_clock [all_clocks]
 global_connect
+
+# Balance each tap's spine stages against its partitions
+# Each root gate hangs on its tap, ahead of the tree below it, and the
+# partition's registers lie the view's insertion delay beyond its clock pin.
+# The spine stages, whose paths cross into the partitions, are then the
+# earlier ones, so a buffer at a time goes in at the head of a tap's tree
+# until the mean arrival of its spine stages meets that of its partitions'
+# registers within half a stage. The repair round after routing trims this
+# on extracted wires.
+foreach {iterm net} $gate_taps { $iterm connect $net }
+estimate_parasitics -placement
+set view_mid [view_insertion_mid $partition_timing_views/bpd_partition_ss.lib]
+set delay_buffer BUFx4_ASAP7_75t_R
+set added 0
+foreach net $tap_nets {
+    for {set round 0} {$round < 24} {incr round} {
+        set offset [spine_offset $net $view_mid]
+        if {$offset eq ""} break
+        puts [format "cts: %s round %d, spine stages %.1f ps ahead of the partitions' registers" [$net getName] $round $offset]
+        if {$offset < 12.0} break
+        tap_delay $net $delay_buffer
+        incr added
+        estimate_parasitics -placement
+    }
+}
+puts "cts: $added delay buffers at the heads of the taps' trees"
+
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $build/cts/reports/clock_skew_tree.txt
 report_clock_latency > $build/cts/reports/clock_latency_tree.txt

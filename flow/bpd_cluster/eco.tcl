@@ -17,6 +17,26 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules_before.txt
 
+# Trim the spine stages' balance on the extracted wires
+# The routed tree came out about 45 ps quicker to the spine stages than the
+# placement estimate at the tree stage (run C8). One buffer is worth about
+# 33 ps at SS, so each tap gets as many as bring its stages within half a
+# buffer of its partitions' registers.
+set view_mid [view_insertion_mid $partition_timing_views/bpd_partition_ss.lib]
+set taps {}
+foreach gate [root_gates] {
+    set tap [[$gate findITerm CLK] getNet]
+    if {$tap ni $taps} { lappend taps $tap }
+}
+set trims {}
+foreach tap $taps {
+    set offset [spine_offset $tap $view_mid]
+    if {$offset eq ""} continue
+    set count [expr {max(0, int(round($offset / 33.0)))}]
+    puts [format "eco: %s spine stages %.1f ps ahead of the partitions' registers, %d buffers" [$tap getName] $offset $count]
+    lappend trims $tap $count
+}
+
 # Note every cell's master and place
 set before [dict create]
 foreach inst [$chip getInsts] {
@@ -25,11 +45,17 @@ foreach inst [$chip getInsts] {
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 # Global-route estimates ran short of the routed wires on the long spine hops,
-# which left slew misses that only this round sees.
+# which left slew misses that only this round sees. Setup is repaired to a
+# 15 ps margin, with threshold swaps, because the port paths are counted from
+# the mean clock arrival, which moves a few picoseconds between this timer,
+# sign-off and flat timing across the levels.
 global_route -start_incremental
+foreach {tap count} $trims {
+    for {set i 0} {$i < $count} {incr i} { tap_delay $tap BUFx4_ASAP7_75t_R }
+}
 repair_design
-repair_timing -setup -skip_vt_swap
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 15
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect
 

@@ -8,7 +8,9 @@ global_placement -timing_driven -density $place_density
 
 # Stitch the chains through the partitions by location
 file mkdir $build/place
-scan_stitch_top $scan_partitions ring_clk core_clk scan_in scan_out $build/place/scan_chains.txt
+set side [expr {[[[ord::get_db] findMaster bpd_partition] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set hub_box [list 0 0 [expr {$core_margin + $side}] [expr {$core_margin + $side}]]
+scan_stitch_top $scan_partitions $hub_box ring_clk core_clk scan_in scan_out $build/place/scan_chains.txt
 global_placement -timing_driven -incremental -density $place_density
 
 # Repair and legalize

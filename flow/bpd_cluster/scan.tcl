@@ -82,11 +82,13 @@ proc scan_drop_idle_ties {} {
 }
 
 # Chains of the top through the partitions
-# Chain k runs from scan_in[k] through the first half of the top's registers
-# beside partition k, a lockup, the partition's own chains in order, a
-# lockup on the partition's clock, and the second half, to scan_out[k]. The
-# register ring's flops head chain 0, with a lockup before the core clock's.
-proc scan_stitch_top {partitions ring_clock core_clock in_port out_port chain_file} {
+# Chain k runs from scan_in[k] through a share of the hub's registers, the
+# first half of the top's registers beside partition k going away from the
+# hub, a lockup, the partition's own chains in order, a second lockup, the
+# second half coming back, and a second share of the hub's registers, to
+# scan_out[k]. Both chain ends so stay beside the scan
+# pins on the west edge, and only flop-to-flop hops cross the die.
+proc scan_stitch_top {partitions hub_box ring_clock core_clock in_port out_port chain_file} {
     set block [ord::get_db_block]
     set units [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -106,14 +108,37 @@ proc scan_stitch_top {partitions ring_clock core_clock in_port out_port chain_fi
         }
     }
 
-    # Give each core flop to the nearest partition's chain
+    # Deal the hub's flops out to the chains' heads and tails, and give every
+    # other core flop to the nearest partition's chain
+    lassign $hub_box hub_left hub_bottom hub_right hub_top
     set groups [dict create]
+    set heads [dict create]
+    set tails [dict create]
     set centres {}
     foreach name $partitions {
         lappend centres [scan_centre [$block findInst $name] $units]
         dict set groups $name {}
+        dict set heads $name {}
+        dict set tails $name {}
     }
+    set hub {}
+    set outside {}
     foreach flop $core {
+        lassign $flop inst x y
+        if {$x >= $hub_left && $x <= $hub_right && $y >= $hub_bottom && $y <= $hub_top} {
+            lappend hub $flop
+        } else {
+            lappend outside $flop
+        }
+    }
+    set share [expr {2 * [llength $partitions]}]
+    set index 0
+    foreach flop [lsort -real -index 1 $hub] {
+        set name [lindex $partitions [expr {($index % $share) / 2}]]
+        if {$index % 2} { dict lappend tails $name $flop } else { dict lappend heads $name $flop }
+        incr index
+    }
+    foreach flop $outside {
         lassign $flop inst x y
         set best 0
         set best_distance ""
@@ -136,6 +161,9 @@ proc scan_stitch_top {partitions ring_clock core_clock in_port out_port chain_fi
         set partition [$block findInst $name]
         set members [lsort -real -index 1 [dict get $groups $name]]
         set half [expr {[llength $members] / 2}]
+        set outward [concat [lsort -real -index 1 [dict get $heads $name]] [lrange $members 0 [expr {$half - 1}]]]
+        set inward [concat [lsort -real -decreasing -index 1 [lrange $members $half end]] \
+            [lsort -real -decreasing -index 1 [dict get $tails $name]]]
         set position 0
         set input [$block findBTerm "${in_port}\[$chain\]"]
         set previous [$input getNet]
@@ -145,30 +173,38 @@ proc scan_stitch_top {partitions ring_clock core_clock in_port out_port chain_fi
         }
         set last_clock ""
 
-        # Ring registers, then a lockup on the ring clock
-        if {$chain == 0 && [llength $ring]} {
-            foreach flop [lsort -real -index 1 $ring] {
-                set inst [lindex $flop 0]
-                set previous [scan_link $inst $previous]
-                set last_clock [[$inst findITerm CLK] getNet]
-                puts $out "$chain [incr position] [$inst getName]"
-            }
-            set previous [scan_lockup scan_lockup_ring $last_clock $previous]
-            puts $out "$chain [incr position] scan_lockup_ring"
-        }
-
-        # First half of the top's registers
-        foreach flop [lrange $members 0 [expr {$half - 1}]] {
+        # Out from the hub to the partition
+        # Chain 0 takes the ring's registers after its first core register,
+        # between a lockup on each clock, so that no scan port faces the ring
+        # clock.
+        foreach flop $outward {
             set inst [lindex $flop 0]
             set previous [scan_link $inst $previous]
             set last_clock [[$inst findITerm CLK] getNet]
             puts $out "$chain [incr position] [$inst getName]"
+            if {$chain == 0 && [llength $ring]} {
+                set previous [scan_lockup scan_lockup_to_ring $last_clock $previous]
+                puts $out "$chain [incr position] scan_lockup_to_ring"
+                foreach member [lsort -real -index 1 $ring] {
+                    set ring_inst [lindex $member 0]
+                    set previous [scan_link $ring_inst $previous]
+                    set ring_clock_net [[$ring_inst findITerm CLK] getNet]
+                    puts $out "$chain [incr position] [$ring_inst getName]"
+                }
+                set previous [scan_lockup scan_lockup_ring $ring_clock_net $previous]
+                puts $out "$chain [incr position] scan_lockup_ring"
+                set ring {}
+            }
         }
+        if {[llength $ring]} { error "scan: chain 0 has no core register ahead of the ring's" }
 
-        # Into the partition on a lockup of the launching clock
+        # Into the partition on a lockup of its gated clock
+        # Both of a partition's lockups sit on the root gate's net beside the
+        # partition's pins. Opening half a period after the gated clock's
+        # edge, the first holds each bit past the partition's registers, and
+        # the second past the top's.
         set partition_clock [[$partition findITerm core_clk] getNet]
-        if {$last_clock eq ""} { set last_clock $partition_clock }
-        set previous [scan_lockup scan_lockup_in$chain $last_clock $previous]
+        set previous [scan_lockup scan_lockup_in$chain $partition_clock $previous]
         puts $out "$chain [incr position] scan_lockup_in$chain"
         set part_chains 0
         while {[$partition findITerm "${in_port}\[$part_chains\]"] ne "NULL"} { incr part_chains }
@@ -183,30 +219,33 @@ proc scan_stitch_top {partitions ring_clock core_clock in_port out_port chain_fi
             puts $out "$chain [incr position] $name/${in_port}\[$index\]..${out_port}\[$index\]"
         }
 
-        # Out of the partition on a lockup of its clock, then the second half
+        # Out of the partition on the second lockup, then back to the hub
         set previous [scan_lockup scan_lockup_out$chain $partition_clock $previous]
         puts $out "$chain [incr position] scan_lockup_out$chain"
-        foreach flop [lrange $members $half end] {
+        foreach flop $inward {
             set inst [lindex $flop 0]
             set previous [scan_link $inst $previous]
             puts $out "$chain [incr position] [$inst getName]"
         }
 
-        # Take the scan output off its tie cell and onto the chain's end
+        # Take the scan output off its tie and onto the chain's end
+        # Synthesis drives each tied output through a buffer of its own; the
+        # buffer and its net go too, or the old net would keep the port's
+        # name beside the chain's.
         set output [$block findBTerm "${out_port}\[$chain\]"]
         set tied [$output getNet]
         if {$tied ne "NULL"} {
+            $output disconnect
             foreach iterm [$tied getITerms] {
                 set driver [$iterm getInst]
-                if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
+                if {[$iterm isOutputSignal] && [regexp {^(TIE|BUF)} [[$driver getMaster] getName]]} {
                     odb::dbInst_destroy $driver
                 }
             }
-            $output disconnect
             if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
         }
         $output connect $previous
-        puts "scan: chain $chain holds [llength $members] top registers and $part_chains chains of $name"
+        puts "scan: chain $chain holds [expr {[llength $outward] + [llength $inward]}] top registers and $part_chains chains of $name"
         incr chain
     }
     close $out

@@ -1,0 +1,231 @@
+# Flat timing of the cluster
+
+# Read the inputs from the environment
+set failures {}
+proc input {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat: FAIL, $name is not set"
+        exit 2
+    }
+    return $::env($name)
+}
+set root [input FLOW_ROOT]
+set corner [input FLAT_CORNER]
+set mode [input FLAT_MODE]
+set top_netlist [input FLAT_TOP_NETLIST]
+set top_spef [input FLAT_TOP_SPEF]
+set part_netlist [input FLAT_PART_NETLIST]
+set part_spef [input FLAT_PART_SPEF]
+set out_dir [input FLAT_OUT]
+set top bpd_cluster
+set part bpd_partition
+set instances {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
+set sdc $root/constraints/$top/$mode.sdc
+
+# Check the inputs
+if {$corner ni {SS FF}} {
+    puts "flat: FAIL, corner $corner is neither SS nor FF"
+    exit 2
+}
+foreach file [list $top_netlist $top_spef $part_netlist $part_spef $sdc] {
+    if {![file readable $file]} { lappend failures "missing input $file" }
+}
+file mkdir $out_dir
+set summary $out_dir/summary_${mode}_$corner.txt
+set paths $out_dir/paths_${mode}_$corner.txt
+
+# Write what was measured, and stop on any failure
+proc finish {figures} {
+    global summary failures mode corner
+    set out [open $summary w]
+    puts $out "mode $mode"
+    puts $out "corner $corner"
+    foreach {key value} $figures { puts $out "$key $value" }
+    foreach failure $failures { puts $out "failure $failure" }
+    puts $out "verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]"
+    close $out
+    foreach failure $failures { puts "flat: FAIL, $failure" }
+    puts "flat: $mode $corner [expr {[llength $failures] ? "FAIL" : "PASS"}], summary in $summary"
+    exit [expr {[llength $failures] ? 1 : 0}]
+}
+if {[llength $failures]} { finish {} }
+
+# Read one corner's cells and macros, then both netlists
+# Only the corner asked for is loaded: with several corners in one session
+# the latencies of one leak into the other.
+source $root/flow/common/kit.tcl
+puts "flat: $mode mode at $corner"
+foreach lib [concat [kit_libs $corner] $kit_macro_libs] { read_liberty $lib }
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design $top
+
+# Check that each partition copy links to the partition's netlist
+foreach name $instances {
+    set inst [get_cells -quiet $name]
+    if {![llength $inst]} {
+        lappend failures "no instance $name in $top"
+    } elseif {![get_property $inst is_hierarchical] || ![llength [get_cells -quiet $name/*]]} {
+        lappend failures "$name is not linked to the netlist of $part"
+    }
+}
+if {[llength $failures]} { finish {} }
+puts "flat: [llength $instances] copies of $part linked"
+
+# Annotate the top's wires, then each copy's from the partition's SPEF
+# A port that the copy lacks stops the read, while a net or pin that the
+# netlist lacks only warns; either means the file belongs to another layout.
+foreach {file path} [concat [list $top_spef ""] [concat {*}[lmap name $instances { list $part_spef $name }]]] {
+    set options [expr {$path eq "" ? {} : [list -path $path]}]
+    set scope [expr {$path eq "" ? $top : $path}]
+    utl::teeStringBegin
+    set read_failed [catch {read_spef {*}$options $file} message]
+    set log [utl::teeStringEnd]
+    set warnings [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*$} $log]
+    if {$read_failed} {
+        lappend failures "[file tail $file] does not fit $scope: $message"
+    } elseif {[llength $warnings]} {
+        lappend failures "[file tail $file] does not fit $scope: [llength $warnings] warnings, first [lindex $warnings 0]"
+    }
+}
+if {[llength $failures]} { finish {} }
+
+# Check the annotation
+# A driver whose net has no load has no wire either, so it is left out; any
+# other driver without parasitics fails the run.
+with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+set section ""
+set seen {}
+set bare {}
+set partial {}
+set dangling 0
+foreach line [split $report \n] {
+    set line [string trim $line]
+    if {[regexp {^Found ([0-9]+) unannotated drivers} $line]} {
+        set section bare
+        lappend seen $section
+    } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line]} {
+        set section partial
+        lappend seen $section
+    } elseif {$line eq ""} {
+        continue
+    } elseif {$section eq ""} {
+        lappend failures "unparsed annotation line: $line"
+    } else {
+        set pin [get_pins -quiet $line]
+        if {![llength $pin]} { set pin [get_ports -quiet $line] }
+        if {![llength $pin]} {
+            lappend failures "annotation report names an unknown driver $line"
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set loads [expr {$net eq "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+            [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+        if {$section eq "bare" && $loads == 0} {
+            incr dangling
+        } else {
+            lappend $section $line
+        }
+    }
+}
+if {$seen ne {bare partial}} { lappend failures "annotation report not understood" }
+puts "flat: annotation: [llength $bare] loaded drivers without parasitics, [llength $partial] in part,\
+    $dangling without loads"
+foreach pin [lrange [concat $bare $partial] 0 9] { puts "    $pin" }
+if {[llength $bare] || [llength $partial]} {
+    lappend failures "[llength $bare] loaded drivers without parasitics and [llength $partial] in part"
+}
+if {[llength $failures]} { finish [list unannotated_drivers [llength $bare] partly_annotated_drivers [llength $partial]] }
+
+# Read the mode's constraints on the built tree
+# Port budgets count from the mean arrival of the propagated tree, so the
+# constraints come after the parasitics. The timer only warns where a name
+# matches nothing and then drops the constraint, so such a warning fails.
+set ::clock_tree_built 1
+utl::teeStringBegin
+set read_failed [catch {read_sdc $sdc} message]
+set log [utl::teeStringEnd]
+if {$read_failed} {
+    lappend failures "[file tail $sdc] stopped: $message"
+    finish {}
+}
+set misses [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing|matches nothing|is empty).*$} $log]
+if {[llength $misses]} { lappend failures "[llength $misses] names in [file tail $sdc] match nothing" }
+set_propagated_clock [all_clocks]
+
+# Derate the macros of the partitions
+# The banks and the candidate store have a typical view only. The partition's
+# own constraints give them twice the cells' derate, which the cluster's
+# cannot name, so it is set here to keep flat timing as strict as the
+# partition's.
+set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Check that every register has a clock
+with_output_to_variable report { check_setup -no_clock }
+set unclocked 0
+if {[string trim $report] ne "" && ![regexp {There (?:are|is) ([0-9]+) unclocked} $report -> unclocked]} {
+    lappend failures "unparsed clock check: [string trim $report]"
+}
+if {$unclocked} { lappend failures "$unclocked register clock pins without a clock" }
+
+# Measure slack on both sides
+# Every path counts in the figures, but only paths that neither start nor
+# end at a port are judged. The port budgets are the top's and count from the mean clock
+# arrival of the top's own registers, as sign-off judges them at the top; in
+# this session the mean takes in the partitions' 70,000 registers as well,
+# which moves every port path by several picoseconds.
+set figures [list unannotated_drivers 0 partly_annotated_drivers 0 unclocked_registers $unclocked]
+foreach {side name} {max setup min hold} {
+    set wns [sta::worst_slack -$side]
+    set tns [sta::total_negative_slack -$side]
+    set count [sta::endpoint_violation_count $side]
+    lappend figures ${name}_wns_ps [format %.1f $wns] ${name}_tns_ps [format %.1f $tns] ${name}_violators $count
+    puts [format "flat: %s WNS %.1f ps, TNS %.1f ps, %d violating endpoints" $name $wns $tns $count]
+
+    # Sort each violating endpoint's worst path by whether a port ends it
+    set inner 0
+    set ported 0
+    set inner_worst 0.0
+    foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001] {
+        set start [get_property $end startpoint]
+        set finish [get_property $end endpoint]
+        if {[get_property $start is_port] || [get_property $finish is_port]} {
+            incr ported
+        } else {
+            incr inner
+            set inner_worst [expr {min($inner_worst, [get_property $end slack])}]
+        }
+    }
+    if {$inner + $ported != $count} {
+        lappend failures "$name: [expr {$inner + $ported}] violating paths found for $count violating endpoints"
+    }
+    lappend figures ${name}_port_violators $ported ${name}_inner_violators $inner
+    puts [format "flat: %s misses at %d endpoints of port paths and %d of other paths (worst %.1f ps)" \
+        $name $ported $inner $inner_worst]
+    if {$inner} { lappend failures [format "%s slack %.1f ps at %d endpoints off the ports" $name $inner_worst $inner] }
+}
+
+# Write the worst five paths each way
+# Five are found in each path group, and the worst five of those are kept.
+set out [open $paths w]
+puts $out "Flat timing, $mode mode, $corner corner"
+foreach {side name} {max setup min hold} {
+    set found [find_timing_paths -path_delay $side -group_path_count 5 -sort_by_slack]
+    set ends [lmap pair [lrange [lsort -real -index 0 [lmap end $found { list [$end slack] $end }]] 0 4] {
+        lindex $pair 1
+    }]
+    set rank 0
+    foreach end $ends {
+        incr rank
+        lappend figures ${name}_path_$rank [format "%.1f %s %s" [get_property $end slack] \
+            [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+    with_output_to_variable text { sta::report_path_ends $ends }
+    puts $out "\n[string totitle $name] paths\n\n$text"
+}
+with_output_to_variable text { report_clock_latency }
+puts $out "\nClock latency\n\n$text"
+close $out
+finish $figures
