@@ -14,6 +14,11 @@ synth_run = mkdir -p $4 && FLOW_ROOT=$(CURDIR) SYNTH_TOP=$1 SYNTH_FILES="$2" SYN
 pnr_run = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/build/$1 \
 	$(PNR_TOOL) -threads $(THREADS) -no_splash -exit $2 > $3 2>&1
 
+# Power ratios: the gate simulation for the activity, Verilator's command
+# line, and the power sessions on a layout, OpenROAD's
+POWER_SIM ?= poppy verilate
+POWER_LAYOUT ?= $(PNR_TOOL) -no_splash -exit
+
 # Timing and layout checks: $(call check_run,script,log)
 # The layout tool times both levels flat in about 30 s a session and reads
 # its own databases, so it runs both check scripts.
