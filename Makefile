@@ -93,6 +93,21 @@ reset-x-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
 	$(sim_run) $(PYTHON) scripts/reset_x.py --level bpd_cluster --netlist $(GATE_TOP_NETLIST) \
 	  --partition-netlist $(GATE_PART_NETLIST) --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/reset-bpd_cluster
 
+# Idle and typical standard-cell power against full load, on the final
+# layouts, and the static drop of both levels at 1.25 times full load
+POWER_THREADS ?= 4
+.PHONY: power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
+
+power-ratio-bpd_partition: $(PART)/final/final.gds
+power-ratio-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
+power-ratio-bpd_partition power-ratio-bpd_cluster: power-ratio-%:
+	POWER_SIM="$(POWER_SIM)" POWER_LAYOUT="$(POWER_LAYOUT)" \
+	$(PYTHON) scripts/power_ratio.py $* --threads $(POWER_THREADS)
+
+ir-sum:
+	$(PYTHON) scripts/ir_sum.py --partition build/signoff/bpd_partition/report.json \
+	  --cluster build/signoff/bpd_cluster/report.json
+
 # Whole sign-off
 # Rebuilds both levels to GDS with their views and pictures, runs the sign-off
 # command on each level and then the own checks. It fails unless both levels

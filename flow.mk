@@ -174,9 +174,15 @@ route-bpd_cluster: $(TOP)/route/bpd_cluster.odb $(TOP)/route/bpd_cluster.png
 eco-bpd_cluster: $(TOP)/eco/bpd_cluster.odb
 final-bpd_cluster: $(TOP)/final/final.gds signoff/bpd_cluster.bumps.toml
 
-# Pictures of the placed and final levels
+# Pictures of the placed and final levels, and the documents' copies of the
+# final ones, scaled down to 64 colours
 pictures: $(PART)/place/bpd_partition.png $(TOP)/place/bpd_cluster.png
 final-pictures: $(PART)/final/bpd_partition.png $(TOP)/final/bpd_cluster.png
+
+.PHONY: doc-pictures
+doc-pictures: final-pictures
+	convert $(PART)/final/bpd_partition.png -resize 700x -colors 64 doc/images/bpd_partition_final.png
+	convert $(TOP)/final/bpd_cluster.png -resize 1600x -colors 64 doc/images/bpd_cluster_final.png
 
 $(PART)/final/bpd_partition.png: $(PART)/final/final.gds $(call stale,$(PART)/stamps/final_picture,flow/common/picture.tcl)
 	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(PART)/final/final.def PICTURE_LEFS= PICTURE_PNG=$@ \

@@ -51,15 +51,42 @@ Verification
   cannot confirm from the ports which state each reset met.
 - A register write in the same cycle as a window start, and the clamping of
   SOLUTIONS and LEG_LENGTH, are not tested by their effect.
-- Scan is held at 0 in every bench run; no scan shift simulation exists yet.
+- Scan is held at 0 in every bench run. The scan shift simulation shifts
+  every chain of both final netlists without timing; shift timing rests on
+  sign-off's shift mode, and no capture pattern is run.
+- After stitching, each scan output follows the last flop of its chain,
+  which has no reset, so it is unknown until the first shift; the reset
+  simulation reports this and does not fail on it.
+- The top's chains are unequal: 263 to 989 top registers each, 8,969 to
+  9,695 shift cycles, because the hub's registers are dealt out evenly and
+  the rest go to the nearest partition.
+- Flat timing judges only paths that neither start nor end at a port. The
+  port budgets count from the mean clock arrival of the top's own
+  registers, while a flat session's mean takes in the partitions' registers
+  too; port paths are reported there, and judged by the top's sign-off.
+  Flat timing looks at each violating endpoint's worst path only.
+- The partition's utilization is judged at the floorplan (52.3% against
+  53%), as the specification sizes the core; the routed partition stands
+  at 58.4% with the clock tree, hold buffers and repairs.
+- The limits that the layout-target script holds the clock trees to come
+  from the partition's constraints, not from a stated target: insertion
+  within 404.6 ps (the clk_req budget) and each partition's spine stages
+  within 60 ps of its registers (the port budgets' allowance). The spine
+  stages reach 53.9 ps at SS in run C8.
+- The scan lockup latches borrow time in functional mode, which shows as
+  0.0 ps of setup slack at the cluster; no functional path goes through
+  them.
+- The layout tool's router reports 134 markers at the syndrome pins, which
+  end on the notch's edge and which that router takes for an obstruction;
+  sign-off's routing check passes the same layout.
 - The equivalence check of the placed partition holds ``scan_en`` at 0 and
   matches registers by replacement, not one to one.
 - The schedule check in ``model/schedule.py`` simulates the specified
   timing; it does not read the RTL. The RTL's timing is covered only through
   the benches' results and the ITER_CYCLES figure.
-- The cluster's flow scripts stop on an SDC name that matches nothing and on
-  an illegal cell, but have no macro, supply or unconstrained-endpoint guard
-  of their own.
+- The cluster's flow scripts stop on an SDC name that matches nothing, an
+  illegal cell, a loose supply pin and an unconstrained endpoint, but have
+  no macro guard of their own.
 - A bench that drives the partition from an ``initial`` block without a
   falling-edge offset sees, in Verilator, flops behind a clock gate take the
   new value one edge early. The committed benches drive on the falling edge.

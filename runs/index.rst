@@ -119,3 +119,47 @@ that measures them has run.
      - 0
      - 47,335 cells placed, 58.4%, 141.48 um square
      - ``2026-12-24-partition-signoff-pass.rst``
+   * - C4
+     - cda71f6
+     - bpd_cluster
+     - GDS; routing, grid, macros and placement checks
+     - +11.8
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 134 (router), 0 (sign-off)
+     - 22,268 own cells
+     - ``2026-12-24-cluster-to-gds.rst``
+   * - C5
+     - cda71f6 + changes of C7
+     - bpd_cluster
+     - GDS
+     - 0.0 (latch)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 134 (router)
+     - 30 clock delay buffers
+     - ``2026-12-24-cluster-to-gds.rst``
+   * - C6
+     - C5 + ungated output stage
+     - bpd_cluster
+     - GDS
+     - -162.1
+     - -11,354
+     - +11.9 (FF)
+     - 0
+     - 134 (router)
+     - discarded
+     - ``2026-12-24-cluster-to-gds.rst``
+   * - C7
+     - C5 + lockups on the root gates
+     - bpd_cluster
+     - GDS, whole sign-off run
+     - 0.0 (latch)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 134 (router)
+     - 22,424 own cells
+     - ``2026-12-24-cluster-to-gds.rst``

@@ -30,10 +30,10 @@ name = "shift"
 sdc = ["constraints/bpd_cluster/shift.sdc"]
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+hold = { scan_en = 0, "u_part*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first global placement, through the partitions' scan inputs"
+reason = "scan chains are stitched after the first global placement and pass through the partitions' scan inputs, which the RTL ties low; with scan_en at 0 a partition ignores them, as its own equivalence and rtl checks prove with scan_en held at 0"
 
 [[allow]]
 what = "latch"
@@ -114,3 +114,9 @@ scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset input reaches only two-flop synchronizers, one in each domain"
+
+# Power of each partition copy in the cluster's power and drop analysis: the
+# partition's own workload figure from its sign-off run (P5). Full load runs
+# every partition's every window to its cap, as that workload does.
+[power]
+macro_mw.bpd_partition = 68.704

@@ -18,8 +18,7 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules_before.txt
 
 # Trim the spine stages' balance on the extracted wires
-# The routed tree came out about 45 ps quicker to the spine stages than the
-# placement estimate at the tree stage (run C8). One buffer is worth about
+# The tree stage balances on placement estimates. One buffer is worth about
 # 33 ps at SS, so each tap gets as many as bring its stages within half a
 # buffer of its partitions' registers.
 set view_mid [view_insertion_mid $partition_timing_views/bpd_partition_ss.lib]
@@ -37,6 +36,57 @@ foreach tap $taps {
     lappend trims $tap $count
 }
 
+# Database instance of a timer name, whose brackets the database escapes
+proc db_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    return $inst
+}
+proc net_driver_of {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Find the clock pins to mend
+# A gated net whose registers the placer spread keeps one far register on a
+# long wire (run C8: 152 ps of slew at TT against 60), so each register clock
+# pin over 75 ps at SS gets a buffer of its own beside it. Registers on port
+# paths must lie within 5% of the period of their mean arrival; a unit gate
+# drives its few registers with no tree below it, so they come early (run
+# C8: 53 ps), and such a gate's clock gets buffers until its earliest port
+# register lies within 30 ps of the mean.
+set far_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[get_property [$pin instance] is_macro]} continue
+    if {[get_property $pin slew_max_rise] > 75.0} { lappend far_pins $pin }
+}
+set port_pins [dict create]
+set data_inputs [get_ports {s_axis_syn_* m_axis_cor_tready ring_in_* scan_in[*]}]
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    if {[get_property $pin is_port]} continue
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || ![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} continue
+    set clock [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock eq ""} continue
+    if {"core_clk" ni [lmap domain [get_property $clock clocks] { get_property $domain name }]} continue
+    dict set port_pins [get_full_name $clock] [get_property $clock arrival_max_rise]
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_pins]] / double([dict size $port_pins])}]
+set early_gates [dict create]
+dict for {name arrival} $port_pins {
+    if {$arrival >= $port_mean - 30.0} continue
+    set driver [net_driver_of [[[db_inst [file dirname $name]] findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || $driver in [root_gates]} continue
+    set gate [$driver getName]
+    if {![dict exists $early_gates $gate] || $arrival < [dict get $early_gates $gate]} { dict set early_gates $gate $arrival }
+}
+puts [format "eco: %d clock pins over 75 ps of slew; %d port registers, mean arrival %.1f ps, %d early gates" \
+    [llength $far_pins] [dict size $port_pins] $port_mean [dict size $early_gates]]
+
 # Note every cell's master and place
 set before [dict create]
 foreach inst [$chip getInsts] {
@@ -52,6 +102,20 @@ foreach inst [$chip getInsts] {
 global_route -start_incremental
 foreach {tap count} $trims {
     for {set i 0} {$i < $count} {incr i} { tap_delay $tap BUFx4_ASAP7_75t_R }
+}
+foreach pin $far_pins {
+    set box [[[db_inst [get_full_name [$pin instance]]] findITerm CLK] getBBox]
+    set units [expr {double([$chip getDbUnitsPerMicron])}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name clock_leaf -net_name clock_leaf_net \
+        -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+}
+dict for {gate arrival} $early_gates {
+    set count [expr {int(ceil(($port_mean - 30.0 - $arrival) / 25.0))}]
+    puts [format "eco: %s earliest port register at %.1f ps, %d buffers on its clock" $gate $arrival $count]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [string map {\\ {}} $gate]/CLK] -buffer_name clock_late \
+            -net_name clock_late_net
+    }
 }
 repair_design
 repair_timing -setup -setup_margin 15

@@ -8,46 +8,54 @@ syndrome rounds. The top, `bpd_cluster`, distributes syndromes from a 64-bit
 AXI4-Stream input, merges corrections onto a 64-bit AXI4-Stream output,
 holds the register-ring node and gates each partition's clock.
 
-![placed cluster](doc/images/bpd_cluster_placed.png)
+![final cluster layout](doc/images/bpd_cluster_final.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their floorplans at 941 ps. The partition is routed to GDS and
-has had a whole sign-off run, which fails on IR drop and the missing run
-record; the cluster is routed with timing, slew and router
-misses. The figures below come from the run named in each row; see
-`runs/`.
+**Status.** The partition is signed off: its whole sign-off run P5 gave
+SIGNOFF PASS. The cluster is routed to GDS with its eight copies (run C8);
+its whole sign-off run is listed below with its verdict. The RTL is frozen
+at commit bd9cc07. Every figure names the run that made it; see `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | partition routed: setup +33.6 ps, hold +10.2 ps (sign-off); cluster routed: setup -647 ps | P3, C3 |
+| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps (sign-off); cluster: setup 0.0 ps (lockup time borrowing), hold +10.6 ps (final stage) | P5, C8 |
+| flat timing, both levels | no negative slack | func SS: setup 0.0, hold +37.0 ps; func FF: setup +192.3, hold +9.4 ps; shift SS and FF: setup over +4.4 ns, hold +37.0 / +9.4 ps | C8 |
 | posterior loop | at most 10 cycles | 9 cycles | S1 |
-| iteration | at most 82 cycles | 81 cycles | partition bench `workload` |
-| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 (partition), 2,175 (cluster) | benches `workload` |
-| partition utilization | 53% | 54.8% at placement, 58.4% routed | P2, P3 |
-| channels between partitions | at most 12 um | 11.88 um between rows | C2 |
-| routing layers | partition M6, top M7, M8-M9 power | partition routed to M6, cluster to M7 | P3, C3 |
-| SLVT share | at most 28% of cells | 18.4% (partition), 0.2% (cluster) | P2, C2 |
-| partition cells | 52,000 setting | 38,168 synthesized | P2 |
-| idle power | at most 15% of full load | not measured | |
-| typical-load power | at most 45% of full load | not measured | |
-| static IR drop at 1.25 x full load | at most 3% per rail | partition alone 1.06% at the workload's power against its 0.8% share; sum not measured | P3 |
-| sign-off | SIGNOFF PASS at both levels | partition: FAIL on IR drop and the missing record (DRC passed after a re-stream); cluster: not run whole | P3 |
+| iteration | at most 82 cycles | 81 cycles | P5 |
+| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 | P5 |
+| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | P5 |
+| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | C8 |
+| routing layers | partition M6, top M7, M8-M9 power | as stated; sign-off's routing check passes at both levels | P5, C8 |
+| SLVT share | at most 28% of cells | 20.4% (partition), 1.2% (cluster) | P5, C8 |
+| idle standard-cell power | at most 15% of full load | 3.0% (partition), 10.9% (cluster) | P5, C7 |
+| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 27.8% (cluster) | P5, C7 |
+| static IR drop at 1.25 x full load | at most 3% per rail, summed | see the cluster's sign-off record | P5, C8 |
+| scan shift through every chain | no lost or flipped bit | 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,969 to 9,695 | P5, C8 |
+| control outputs after reset | never unknown | pass at both levels | P5, C8 |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS; cluster: see below | P5, C8 |
+
+Power ratios come from the final netlists with the testbench's `idle`,
+`typical` and `workload` runs, standard cells only. The cluster's were
+measured on run C7, whose layout differs from C8's only in its clock tree
+and repair buffers. Timing, power and drop that involve the memories rest
+on their typical-only views and the specification's per-access power, so
+they are estimates.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | the two self-checking testbenches and simulation models of the macros and the clock gate cell |
+| `tb/` | the two self-checking testbenches, the gate-level scan and reset benches (`tb/gate/`), and simulation models of the macros and the clock gate cell |
 | `model/` | reference model, case generator, schedule check |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan and placement scripts by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and final scripts by level |
+| `scripts/` | the own checks: scan shift, reset, flat timing, layout targets, power ratios, summed drop, bump feed points, floorplan check |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
-| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
-| `doc/` | specification, interface, design review |
-| `runs/` | run table and run records |
+| `doc/` | specification, interface, design review, known issues |
+| `runs/` | run table, run records and the recorded sign-off figures |
 
 ## Building and testing
 
@@ -55,19 +63,21 @@ You need the installed tools that `tools/README.rst` lists and the
 sign-off command `signoff`, which is the project's sign-off.
 
     make ci              # the continuous-integration checks (the test command)
-    make bench           # sign-off bench check of both levels
-    make model           # model self-tests and the schedule check
-    make place           # synthesis, floorplan and placement of both levels
-    make check-floorplan # floorplan and scan targets on the placed levels
+    make signoff         # both levels to GDS, sign-off of each, then the own checks
+    make final-bpd_cluster views-bpd_partition   # the hand-off views and layouts
+    make gatesim flat-timing layout-targets      # own checks on the final layouts
 
 The test command is `make ci`. Set `THREADS` to pin the thread count of the
-layout tools (8 by default); runs repeat exactly only at a fixed count.
+layout tools (8 by default): every layout stage's content stamp includes it,
+and runs repeat exactly only at a fixed count. The own checks take
+`CHECK_THREADS` instead.
+
+The hand-off views are in `build/bpd_partition/views/` (GDS, LEF, Liberty
+at SS, TT and FF, each written in a session of its own, netlist, SPEF and
+SDC) and `build/bpd_cluster/final/` (GDS with the partitions' layouts,
+DEF, netlist, SPEF; the SDC is `constraints/bpd_cluster/`).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. Not run yet, and
-so not met: the cluster's whole sign-off run and GDS, the power ratios,
-the summed IR drop, the scan shift simulation, the four-state reset
-simulation and flat timing across the hierarchy. These own checks have no
-script yet. Weaknesses found so far are listed in `doc/known_issues.rst`.
-RTL freeze is not declared.
+Every miss stands in `signoff/pending` with its figure. Weaknesses found
+so far are listed in `doc/known_issues.rst`.
