@@ -158,10 +158,17 @@ TOP_FINAL_INPUTS := $(TOP_LATE_INPUTS) flow/bpd_cluster/final.tcl flow/common/st
 
 $(TOP)/eco/bpd_cluster.odb: $(TOP)/route/bpd_cluster.odb $(call stale,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS))
 	mkdir -p $(TOP)/eco
-	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/eco.tcl,$(TOP)/eco/eco.log)
+	ECO_FROM=route ECO_TO=eco PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) \
+	  $(call pnr_run,bpd_cluster,flow/bpd_cluster/eco.tcl,$(TOP)/eco/eco.log)
 	$(call record,$(TOP)/stamps/eco,$(TOP_ECO_INPUTS))
 
-$(TOP)/final/final.gds: $(TOP)/eco/bpd_cluster.odb $(PART)/views/bpd_partition_ss.lib $(call stale,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS))
+$(TOP)/eco2/bpd_cluster.odb: $(TOP)/eco/bpd_cluster.odb $(call stale,$(TOP)/stamps/eco2,$(TOP_ECO_INPUTS))
+	mkdir -p $(TOP)/eco2
+	ECO_FROM=eco ECO_TO=eco2 PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) \
+	  $(call pnr_run,bpd_cluster,flow/bpd_cluster/eco.tcl,$(TOP)/eco2/eco.log)
+	$(call record,$(TOP)/stamps/eco2,$(TOP_ECO_INPUTS))
+
+$(TOP)/final/final.gds: $(TOP)/eco2/bpd_cluster.odb $(PART)/views/bpd_partition_ss.lib $(call stale,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS))
 	mkdir -p $(TOP)/final
 	PARTITION_TIMING_VIEWS=$(abspath $(TOP_TIMING_VIEWS)) $(call pnr_run,bpd_cluster,flow/bpd_cluster/final.tcl,$(TOP)/final/final.log)
 	$(call record,$(TOP)/stamps/final,$(TOP_FINAL_INPUTS))
@@ -171,7 +178,7 @@ signoff/bpd_cluster.bumps.toml: $(TOP)/final/final.gds scripts/bump_sources.py
 
 cts-bpd_cluster: $(TOP)/cts/bpd_cluster.odb
 route-bpd_cluster: $(TOP)/route/bpd_cluster.odb $(TOP)/route/bpd_cluster.png
-eco-bpd_cluster: $(TOP)/eco/bpd_cluster.odb
+eco-bpd_cluster: $(TOP)/eco2/bpd_cluster.odb
 final-bpd_cluster: $(TOP)/final/final.gds signoff/bpd_cluster.bumps.toml
 
 # Pictures of the placed and final levels, and the documents' copies of the

@@ -3,9 +3,15 @@
 source $::env(FLOW_ROOT)/flow/bpd_cluster/setup.tcl
 source $root/flow/bpd_cluster/corners.tcl
 set ::clock_tree_built 1
-stage_open route {SS FF}
+
+# Run as the first round from the route, or as a second round from the first
+# Moved and new cells leave a few paths short once routed, which a second
+# round, reading them on extracted wires again, repairs.
+set from $::env(ECO_FROM)
+set stage $::env(ECO_TO)
+stage_open $from {SS FF}
 set chip [ord::get_db_block]
-set reports $build/eco/reports
+set reports $build/$stage/reports
 file mkdir $reports
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -53,8 +59,10 @@ proc net_driver_of {net} {
 
 # Find the clock pins to mend
 # A gated net whose registers the placer spread keeps one far register on a
-# long wire (run C8: 152 ps of slew at TT against 60), so each register clock
-# pin over 75 ps at SS gets a buffer of its own beside it. Registers on port
+# long wire (run C8: 152 ps of slew at TT against 60). Each register clock
+# pin over 65 ps at SS, about 60 ps at TT, is mended: a register over 20 um
+# from its clock driver moves beside it, and any other gets a buffer of its
+# own. A buffer alone also delayed a far port register by 120 ps (run C9). Registers on port
 # paths must lie within 5% of the period of their mean arrival; a unit gate
 # drives its few registers with no tree below it, so they come early (run
 # C8: 53 ps), and such a gate's clock gets buffers until its earliest port
@@ -62,7 +70,7 @@ proc net_driver_of {net} {
 set far_pins {}
 foreach pin [all_registers -clock_pins] {
     if {[get_property [$pin instance] is_macro]} continue
-    if {[get_property $pin slew_max_rise] > 75.0} { lappend far_pins $pin }
+    if {[get_property $pin slew_max_rise] > 65.0} { lappend far_pins $pin }
 }
 set port_pins [dict create]
 set data_inputs [get_ports {s_axis_syn_* m_axis_cor_tready ring_in_* scan_in[*]}]
@@ -84,7 +92,7 @@ dict for {name arrival} $port_pins {
     set gate [$driver getName]
     if {![dict exists $early_gates $gate] || $arrival < [dict get $early_gates $gate]} { dict set early_gates $gate $arrival }
 }
-puts [format "eco: %d clock pins over 75 ps of slew; %d port registers, mean arrival %.1f ps, %d early gates" \
+puts [format "eco: %d clock pins over 65 ps of slew; %d port registers, mean arrival %.1f ps, %d early gates" \
     [llength $far_pins] [dict size $port_pins] $port_mean [dict size $early_gates]]
 
 # Note every cell's master and place
@@ -103,11 +111,22 @@ global_route -start_incremental
 foreach {tap count} $trims {
     for {set i 0} {$i < $count} {incr i} { tap_delay $tap BUFx4_ASAP7_75t_R }
 }
+set units [expr {double([$chip getDbUnitsPerMicron])}]
 foreach pin $far_pins {
-    set box [[[db_inst [get_full_name [$pin instance]]] findITerm CLK] getBBox]
-    set units [expr {double([$chip getDbUnitsPerMicron])}]
+    set inst [db_inst [get_full_name [$pin instance]]]
+    set driver [net_driver_of [[$inst findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    if {$driver ne ""} {
+        lassign [$driver getLocation] driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 20.0 * $units} {
+            puts [format "eco: %s moves %.1f um to its clock driver %s" [$inst getName] \
+                [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $units}] [$driver getName]]
+            $inst setLocation [expr {$driver_x + [[$driver getMaster] getWidth]}] $driver_y
+            continue
+        }
+    }
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name clock_leaf -net_name clock_leaf_net \
-        -location [list [expr {[$box xMin] / $units}] [expr {[$box yMin] / $units}]]
+        -location [list [expr {$x / $units}] [expr {$y / $units}]]
 }
 dict for {gate arrival} $early_gates {
     set count [expr {int(ceil(($port_mean - 30.0 - $arrival) / 25.0))}]
@@ -151,11 +170,11 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routin
 puts "guard placement: every cell legal on its row and site"
 check_placement -verbose
 puts "guard placement: pass"
-flow_check_supplies eco
+flow_check_supplies $stage
 
 # Save before extraction, which drops the router's patches
-flow_save eco
+flow_save $stage
 extract_parasitics -for_timing -ext_model_file $kit_dir/rcx_patterns.rules
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/design_rules.txt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap input fanout} > $reports/setup_paths.txt
-stage_report eco
+stage_report $stage

@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/bpd_cluster/setup.tcl
 source $root/flow/bpd_cluster/corners.tcl
 set ::clock_tree_built 1
-stage_open eco {SS FF}
+stage_open eco2 {SS FF}
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
