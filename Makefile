@@ -52,7 +52,8 @@ early-bpd_partition: $(PART)/place/bpd_partition.odb
 	$(SIGNOFF) run signoff/bpd_partition.toml --early $(PART)/place/bpd_partition.def -j $(SIGNOFF_CORES)
 
 early-bpd_cluster: $(TOP)/place/bpd_cluster.odb
-	$(SIGNOFF) run signoff/bpd_cluster.toml --early $(TOP)/place/bpd_cluster.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/bpd_cluster.toml --early $(TOP)/place/bpd_cluster.def -j $(SIGNOFF_CORES) \
+	  -D partition_views=$(PART)/abstract
 
 # Equivalence of the placed partition, chains stitched, with its RTL
 # Scan shift is held off, and the scan outputs, which the RTL ties to 0, are

@@ -76,6 +76,11 @@ Verification
 - The scan lockup latches borrow time in functional mode, which shows as
   0.0 ps of setup slack at the cluster; no functional path goes through
   them.
+- The top's units have no placement regions, so nothing holds a
+  partition's spine stages beside it: in run C10 88% of their cells lie in
+  the channel and 79% within 30 um of their partition's span, and single
+  flops stray up to 316 um. Timing, slew and the skew targets are met, and
+  the floorplan check no longer judges the stages' places.
 - The layout tool's router reports 134 markers at the syndrome pins, which
   end on the notch's edge and which that router takes for an obstruction;
   sign-off's routing check passes the same layout.

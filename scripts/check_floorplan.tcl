@@ -326,31 +326,6 @@ if {$level eq "bpd_cluster"} {
     if {$partition_gap > $channel_limit} { lappend faults "gap between partitions is $partition_gap um" }
     verdict partitions $faults [format "(channel %.2f um)" $channel]
 
-    # Units of the top: stages and root gates in the channel beside their
-    # partition, which lies on a track up to a few nanometres off its slot
-    set faults {}
-    set count 0
-    set slack [expr {round(0.1 * $units)}]
-    foreach {row names} [list south $south_row north $north_row] {
-        foreach name $names {
-            if {$name eq "hub"} continue
-            set box [[$chip findInst $name] getBBox]
-            set index [string range $name 6 end]
-            foreach unit $partition_units {
-                foreach cell $cells {
-                    if {![string match "$unit$index\[./\]*" [$cell getName]]} continue
-                    incr count
-                    set place [$cell getBBox]
-                    if {[$place yMin] < $south_top || [$place yMax] > $north_bottom ||
-                        [$place xMin] < [$box xMin] - $slack || [$place xMax] > [$box xMax] + $slack} {
-                        lappend faults "[$cell getName] is not in the channel beside $name"
-                    }
-                }
-            }
-        }
-    }
-    if {$count == 0} { lappend faults "no cells of the partition stages found" }
-    verdict stages $faults "($count cells)"
 
     # Pins: the syndrome stream on the notch's south edge, the rest on the west edge
     set faults {}

@@ -2,6 +2,12 @@
 include = ["signoff/bpd_cluster.limits.toml", "signoff/bpd_cluster.bumps.toml"]
 design = "designs/bpd_cluster.json"
 
+# The partition's views: those of the routed partition for the whole run,
+# the placed partition's abstract for the early check, which runs before the
+# partition is routed (signoff run ... -D partition_views=build/bpd_partition/abstract)
+[vars]
+partition_views = "build/bpd_partition/views"
+
 [files]
 synth = "build/bpd_cluster/synth/synth.v"
 def = "build/bpd_cluster/final/final.def"
@@ -17,9 +23,9 @@ model = ["tb/models/fakeram7_256x32.v"]
 
 [[macro]]
 name = "bpd_partition"
-lef = "build/bpd_partition/views/bpd_partition.lef"
+lef = "$partition_views/bpd_partition.lef"
 gds = "build/bpd_partition/views/bpd_partition.gds"
-lib = { slow = "build/bpd_partition/views/bpd_partition_ss.lib", typical = "build/bpd_partition/views/bpd_partition_tt.lib", fast = "build/bpd_partition/views/bpd_partition_ff.lib" }
+lib = { slow = "$partition_views/bpd_partition_ss.lib", typical = "$partition_views/bpd_partition_tt.lib", fast = "$partition_views/bpd_partition_ff.lib" }
 
 [[mode]]
 name = "func"
