@@ -3,8 +3,10 @@ Cluster to GDS
 
 Runs C4 to C7 take the cluster from the failing route of run C3 to a
 routed, repaired and streamed layout with scan chains, each with
-``make final-bpd_cluster THREADS=8`` on the partition of run P5. Each run
-changed what the one before showed; the table gives the repaired route.
+``make final-bpd_cluster THREADS=8`` on the partition of run P5, from the
+working tree that commit 2e9b0c3 then took in. Each run changed what the
+one before showed; the table gives the repaired route. Runs C8 to C10 and
+the cluster's sign-off runs are in ``2026-12-24-cluster-signoff.rst``.
 
 =====  ==============================================  =========  ========  =====
 run    change                                          setup SS   hold FF   slew

@@ -131,7 +131,7 @@ that measures them has run.
      - 22,268 own cells
      - ``2026-12-24-cluster-to-gds.rst``
    * - C5
-     - cda71f6 + changes of C7
+     - working tree, in 2e9b0c3
      - bpd_cluster
      - GDS
      - 0.0 (latch)
@@ -142,7 +142,7 @@ that measures them has run.
      - 30 clock delay buffers
      - ``2026-12-24-cluster-to-gds.rst``
    * - C6
-     - C5 + ungated output stage
+     - working tree, reverted
      - bpd_cluster
      - GDS
      - -162.1
@@ -153,9 +153,9 @@ that measures them has run.
      - discarded
      - ``2026-12-24-cluster-to-gds.rst``
    * - C7
-     - C5 + lockups on the root gates
+     - working tree, in 2e9b0c3
      - bpd_cluster
-     - GDS, whole sign-off run
+     - GDS, sign-off run stopped after 20 checks
      - 0.0 (latch)
      - 0
      - +11.8 (FF)
@@ -163,3 +163,36 @@ that measures them has run.
      - 134 (router)
      - 22,424 own cells
      - ``2026-12-24-cluster-to-gds.rst``
+   * - C8
+     - 2e9b0c3
+     - bpd_cluster
+     - GDS, sign-off run stopped after 23 checks
+     - 0.0 (latch)
+     - 0
+     - +10.6 (FF)
+     - 0
+     - 134 (router)
+     - 22,883 own cells
+     - ``2026-12-24-cluster-signoff.rst``
+   * - C9
+     - f0acee5
+     - bpd_cluster
+     - GDS, sign-off run stopped after 28 checks
+     - 0.0 (latch)
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 134 (router)
+     - drop 3.88% (tool)
+     - ``2026-12-24-cluster-signoff.rst``
+   * - C10
+     - 2bb4b04
+     - bpd_cluster
+     - GDS, whole sign-off run: FAIL (levels), ir open
+     - 0.0 (latch)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 555.2 mW
+     - ``2026-12-24-cluster-signoff.rst``
