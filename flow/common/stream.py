@@ -79,5 +79,10 @@ if missing:
     fail(f"{len(missing)} cells have no layout: {' '.join(sorted(missing)[:10])}")
 print(f"stream: {replaced} cells from their layouts, {len(kept)} left empty ({' '.join(sorted(kept))})")
 
-layout.write(gds_out)
+# Write without timestamps
+# The same database then streams to the same bytes, so a level judged by its
+# own sign-off run keeps its file hash when the stream is run again.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_out, save_options)
 print(f"stream: wrote {gds_out}")
