@@ -97,7 +97,7 @@ reset-x-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
 # Idle and typical standard-cell power against full load, on the final
 # layouts, and the static drop of both levels at 1.25 times full load
 POWER_THREADS ?= 4
-.PHONY: power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum top-cell-drop
+.PHONY: power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
 
 power-ratio-bpd_partition: $(PART)/final/final.gds
 power-ratio-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
@@ -109,17 +109,12 @@ ir-sum:
 	$(PYTHON) scripts/ir_sum.py --partition build/signoff/bpd_partition/report.json \
 	  --cluster build/signoff/bpd_cluster/report.json
 
-# Stand-in for the cluster's drop while the analysis feeds each partition
-# copy's current into one node: the worst drop at the top's own cells
-top-cell-drop:
-	$(PYTHON) scripts/top_cell_drop.py build/signoff/bpd_cluster/ir
-
 # Whole sign-off
 # Rebuilds both levels to GDS with their views and pictures, runs the sign-off
 # command on each level and then the own checks. It fails unless both levels
 # give SIGNOFF PASS and every own check passes; an open item counts as a miss.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := gatesim flat-timing layout-targets power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum top-cell-drop
+OWN_CHECKS := gatesim flat-timing layout-targets power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
 
 signoff:
 	$(MAKE) final-bpd_partition views-bpd_partition final-bpd_cluster final-pictures

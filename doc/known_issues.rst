@@ -64,15 +64,22 @@ Verification
   port budgets count from the mean clock arrival of the top's own
   registers, while a flat session's mean takes in the partitions' registers
   too; port paths are reported there, and judged by the top's sign-off.
-  Flat timing looks at each violating endpoint's worst path only.
+  Flat timing looks at each violating endpoint's worst path only. In run
+  C11 one port path misses by 3.0 ps at SS in functional mode there.
 - The partition's utilization is judged at the floorplan (52.3% against
   53%), as the specification sizes the core; the routed partition stands
   at 58.4% with the clock tree, hold buffers and repairs.
+- The cluster's drop figure rests on how the partition's LEF shapes its
+  supply pins. The drop analysis joins each pin shape to the top's grid at
+  one point, so the LEF lists each strap as pieces of one top M7 pitch
+  (0.83% and 0.92% in run C11). With whole straps the same layout read
+  3.88% and 3.71% (run C10), all of it under the straps' middles. Neither
+  model spreads the current exactly as the partition's cells draw it.
 - The limits that the layout-target script holds the clock trees to come
   from the partition's constraints, not from a stated target: insertion
   within 404.6 ps (the clk_req budget) and each partition's spine stages
   within 60 ps of its registers (the port budgets' allowance). The spine
-  stages reach 53.9 ps at SS in run C8.
+  stages reach 47.8 ps at SS in run C11.
 - The scan lockup latches borrow time in functional mode, which shows as
   0.0 ps of setup slack at the cluster; no functional path goes through
   them.

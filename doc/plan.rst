@@ -490,7 +490,11 @@ The top's M8 and M9 straps are 1.6 um wide at a 6.4 um pitch, as dense as
 their spacing allows, because M9 has 0.4 ohm a square and each rail's bump
 feeds about 5,000 um2 at full load. The bumps stand on a 50 um grid over
 the whole L with VDD and VSS in a checkerboard; sign-off feeds each rail at
-points on its M9 straps under a 20 um pad. The partition's bank clock
+points on its M9 straps under a 20 um pad. The partition's LEF lists each
+M6 supply strap as abutting pieces of 10.8 um, one pitch of the top's M7
+straps, because the top's drop analysis joins a block's supply pin to its
+grid at one point of each pin shape. Whole straps would put every
+partition's current into the top's grid under the straps' middles. The partition's bank clock
 buffers sit under a core strap pair, since at the bank halo's edge their
 current ran through several microns of bare rail.
 

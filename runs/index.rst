@@ -196,3 +196,25 @@ that measures them has run.
      - 0 (sign-off drc)
      - 555.2 mW
      - ``2026-12-24-cluster-signoff.rst``
+   * - P6
+     - 439f8c3
+     - bpd_partition
+     - GDS without stream timestamps, whole sign-off run: PASS
+     - +39.9
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 47,335 cells placed, 58.4%, 141.48 um square
+     - ``2026-12-24-both-levels-pass.rst``
+   * - C11
+     - 439f8c3
+     - bpd_cluster
+     - GDS, partition LEF with split supply pins, whole sign-off run: PASS
+     - 0.0 (latch)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 (sign-off drc)
+     - 555.2 mW, drop 0.83% / 0.92%
+     - ``2026-12-24-both-levels-pass.rst``

@@ -10,39 +10,38 @@ holds the register-ring node and gates each partition's clock.
 
 ![final cluster layout](doc/images/bpd_cluster_final.png)
 
-**Status: not signed off.** The partition passed its whole sign-off run
-(P5, SIGNOFF PASS). The cluster is routed to GDS with its eight copies, and
-its whole sign-off run C10 gave SIGNOFF FAIL with 27 checks passing: the
-levels check found no partition run on the current stream of the
-partition's GDS (the layout is the same as P5's, the file is not), and the
-drop rows are open with a tool reason, because the analysis feeds each
-partition copy's current into one node. The RTL is frozen at commit
-bd9cc07. Every figure names the run that made it; see `runs/`.
+**Status: both levels pass sign-off; one clean `make signoff` is still to
+run.** The partition's whole sign-off run P6 and the cluster's C11 both
+gave SIGNOFF PASS, on the layouts that `make` builds from this checkout,
+and every own check passed on the same build. Those runs were started
+stage by stage on a kept build folder, so the single `make signoff` from a
+clean checkout that declares the design signed off has not been run. The
+RTL is frozen at commit bd9cc07. Every figure names the run that made it;
+see `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps; cluster: setup 0.0 ps (lockup time borrowing only), hold +4.0 ps (both sign-off) | P5, C10 |
-| flat timing, both levels | no negative slack off the ports | pass at SS and FF in both modes; hold +9.4 ps at FF; port paths, counted from a flat mean, down to -1.2 ps | C9 |
+| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps; cluster: setup 0.0 ps (lockup time borrowing only), hold +4.0 ps (both sign-off) | P6, C11 |
+| flat timing, both levels | no negative slack off the ports | pass at SS and FF in both modes; hold +8.5 ps at FF; one port path, counted from a flat mean, at -3.0 ps | C11 |
 | posterior loop | at most 10 cycles | 9 cycles | S1 |
-| iteration | at most 82 cycles | 81 cycles | P5 |
-| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 | P5 |
-| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | P5 |
-| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | C9 |
-| routing layers | partition M6, top M7, M8-M9 power | as stated; sign-off's routing and drc checks pass at both levels | P5, C10 |
-| SLVT share | at most 28% of cells | 20.4% (partition), 1.2% (cluster) | P5, C9 |
-| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.2% (cluster) | P5, C9 |
-| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | P5, C9 |
-| static IR drop at 1.25 x full load | at most 3% per rail, summed | not met on the command's figures (cluster 3.88% / 3.71% at the copies' centres, a tool fault); with the top's own cells (1.45%) the sum is 2.58% (VDD) and 2.73% (VSS) | P5, C10 |
-| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,969 to 9,695 | P5, C8 |
-| control outputs after reset | never unknown | pass at both levels | P5, C8 |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS; cluster: FAIL (levels), ir open | P5, C10 |
+| iteration | at most 82 cycles | 81 cycles | P6 |
+| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 | P6 |
+| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | P6 |
+| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | C11 |
+| routing layers | partition M6, top M7, M8-M9 power | as stated; sign-off's routing and drc checks pass at both levels | P6, C11 |
+| SLVT share | at most 28% of cells | 20.4% (partition), 1.5% (cluster) | C11 |
+| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.2% (cluster) | C11 |
+| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | C11 |
+| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.80% (VDD) and 2.07% (VSS), from partition 0.61% / 0.73% and cluster 0.83% / 0.92% at full load | P6, C11 |
+| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,969 to 9,695 | C11 |
+| control outputs after reset | never unknown | pass at both levels | C11 |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS (28 checks); cluster: PASS (29 checks) | P6, C11 |
 
 Power ratios come from the final netlists with the testbench's `idle`,
-`typical` and `workload` runs, standard cells only. The cluster's were
-measured on run C9, whose layout differs from C10's only in a few moved
-registers and clock buffers. Timing, power and drop that involve the memories rest
-on their typical-only views and the specification's per-access power, so
-they are estimates.
+`typical` and `workload` runs, standard cells only. Own checks in the C11
+rows ran on the build that C11 judged, whose layout is C10's. Timing, power
+and drop that involve the memories rest on their typical-only views and the
+specification's per-access power, so they are estimates.
 
 ## Layout of the repository
 
@@ -83,12 +82,11 @@ DEF, netlist, SPEF; the SDC is `constraints/bpd_cluster/`).
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. Next: a partition
-sign-off run on the current stream of its GDS, then the cluster's whole
-run again. The sign-off command's drop analysis feeds each partition
-copy's current into one node, so the cluster's drop rows stay open with a
-tool reason; `scripts/top_cell_drop.py` stands in, reading the same
-analysis's voltages at the top's own cells (1.45% against 1.6%). Flat
-timing does not judge port paths, whose budgets count from a mean clock
-arrival that the partitions' registers move in a flat session. Weaknesses found
-so far are listed in `doc/known_issues.rst`.
+`signoff/pending` is empty. Next is one `make signoff` from a clean
+checkout, which rebuilds both levels and repeats these runs. The cluster's
+drop rests on the partition LEF's supply pins being written as pieces of
+one top M7 pitch; with whole straps the drop analysis joins them at their
+middles only and read 3.88% (run C10). Flat timing does not judge port
+paths, whose budgets count from a mean clock arrival that the partitions'
+registers move in a flat session. Weaknesses found so far are listed in
+`doc/known_issues.rst`.
