@@ -328,15 +328,20 @@ if {$level eq "bpd_cluster"} {
 
 
     # Pins: the syndrome stream on the notch's south edge, the rest on the west edge
+    # A notch pin must stay below the edge by at least the M5 end-of-line
+    # keep-out (0.048 um) and lie within 0.2 um of it.
     set faults {}
+    set clearance [expr {round(0.048 * $units)}]
+    set reach [expr {round(0.2 * $units)}]
     set notch_names [lmap port [get_ports $notch_pins] { get_full_name $port }]
     set notch_x [tcl::mathfunc::max {*}[lmap name $north_row { [[$chip findInst $name] getBBox] xMax }]]
     foreach bterm [$chip getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue
         set box [$bterm getBBox]
         if {[$bterm getName] in $notch_names} {
-            if {[$box yMax] != $north_bottom || [$box xMin] < $notch_x} {
-                lappend faults "[$bterm getName] is not on the notch's south edge"
+            set gap [expr {$north_bottom - [$box yMax]}]
+            if {$gap < $clearance || $gap > $reach || [$box xMin] < $notch_x} {
+                lappend faults "[$bterm getName] is not just below the notch's south edge"
             }
         } elseif {[$box xMin] != [$die xMin]} {
             lappend faults "[$bterm getName] is not on the west edge"

@@ -99,10 +99,15 @@ set at [expr {$start + $step}]
 set track [[[$db getTech] findLayer $notch_pin_layer] getPitchX]
 set pin_width 0.024
 set pin_length 0.084
+
+# Keep each pin two M5 pitches below the notch's edge. The router takes the
+# notch as an obstruction, and a pin that touches it is a short and an
+# end-of-line spacing miss that no wire can mend (run C11: 134 markers).
+set pin_inset [expr {2 * $track / double($units)}]
 foreach name [lsort -dictionary $notch_ports] {
     set x [expr {(round($at * $units / $track) * $track + $track / 4) / double($units)}]
-    place_pin -pin_name $name -layer $notch_pin_layer -location [list $x [expr {$notch_y - $pin_length / 2}]] \
-        -pin_size [list $pin_width $pin_length]
+    set y [expr {$notch_y - $pin_inset - $pin_length / 2}]
+    place_pin -pin_name $name -layer $notch_pin_layer -location [list $x $y] -pin_size [list $pin_width $pin_length]
     set at [expr {$at + $step}]
 }
 set west_names {}
