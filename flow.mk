@@ -233,6 +233,7 @@ FLAT_TOP_NETLIST ?= $(TOP)/final/bpd_cluster.v
 FLAT_TOP_SPEF ?= $(TOP)/final/bpd_cluster.spef
 FLAT_PART_NETLIST ?= $(PART)/views/bpd_partition.v
 FLAT_PART_SPEF ?= $(PART)/views/bpd_partition.spef
+FLAT_CONSTRAINTS ?= constraints/bpd_cluster
 FLAT_STAGES ?= $(TOP)/final/final.gds $(PART)/views/bpd_partition_ss.lib
 
 flat-timing: $(FLAT_STAGES)
@@ -245,6 +246,7 @@ flat-timing: $(FLAT_STAGES)
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_OUT) \
 	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	    FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+	    FLAT_CONSTRAINTS=$(abspath $(FLAT_CONSTRAINTS)) \
 	    $(call check_run,scripts/flat_timing.tcl,$(FLAT_OUT)/$${mode}_$$corner.log) || status=1; \
 	    grep -h '^flat: ' $(FLAT_OUT)/$${mode}_$$corner.log | sed 's/^/    /'; \
 	  done; \

@@ -60,19 +60,23 @@ Verification
 - The top's chains are unequal: 263 to 989 top registers each, 8,969 to
   9,695 shift cycles, because the hub's registers are dealt out evenly and
   the rest go to the nearest partition.
-- Flat timing judges only paths that neither start nor end at a port. The
-  port budgets count from the mean clock arrival of the top's own
-  registers, while a flat session's mean takes in the partitions' registers
-  too; port paths are reported there, and judged by the top's sign-off.
-  Flat timing looks at each violating endpoint's worst path only. In run
-  C11 one port path misses by 3.0 ps at SS in functional mode there.
+- Flat timing judges every path, ports included, with the port budgets
+  counted from the mean clock arrival of the top's own registers, as the
+  top's sign-off counts them. It looks at each violating endpoint's worst
+  path only. Its lockup-latch borrowing comes from the flat session, not
+  from the top's own timing context.
 - The partition's utilization is judged at the floorplan (52.3% against
   53%), as the specification sizes the core; the routed partition stands
   at 58.4% with the clock tree, hold buffers and repairs.
 - The cluster's drop figure rests on how the partition's LEF shapes its
   supply pins. The drop analysis joins each pin shape to the top's grid at
-  one point, so the LEF lists each strap as pieces of one top M7 pitch
-  (0.83% and 0.92% in run C11). With whole straps the same layout read
+  one point, so the LEF lists each strap as 13 pieces of about 10.55 um,
+  close to one top M7 pitch (0.83% and 0.92% in run C11). The model needs a
+  via stack at every M7 crossing of every copy's M6 straps; the grid-via
+  count finds all 5,200 crossings with a V6 array (runs C11 and C12). In
+  the odd copies two crossings of each strap fall on a boundary between
+  pieces, so 26 pieces a rail share their crossing with a neighbour; every
+  piece still has a crossing with a via under it. With whole straps the same layout read
   3.88% and 3.71% (run C10), all of it under the straps' middles. Neither
   model spreads the current exactly as the partition's cells draw it.
 - The limits that the layout-target script holds the clock trees to come
@@ -88,9 +92,6 @@ Verification
   the channel and 79% within 30 um of their partition's span, and single
   flops stray up to 316 um. Timing, slew and the skew targets are met, and
   the floorplan check no longer judges the stages' places.
-- The layout tool's router reports 134 markers at the syndrome pins, which
-  end on the notch's edge and which that router takes for an obstruction;
-  sign-off's routing check passes the same layout.
 - The equivalence check of the placed partition holds ``scan_en`` at 0 and
   matches registers by replacement, not one to one.
 - The schedule check in ``model/schedule.py`` simulates the specified

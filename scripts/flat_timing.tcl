@@ -17,10 +17,11 @@ set top_spef [input FLAT_TOP_SPEF]
 set part_netlist [input FLAT_PART_NETLIST]
 set part_spef [input FLAT_PART_SPEF]
 set out_dir [input FLAT_OUT]
+set constraints [input FLAT_CONSTRAINTS]
 set top bpd_cluster
 set part bpd_partition
 set instances {u_part0 u_part1 u_part2 u_part3 u_part4 u_part5 u_part6 u_part7}
-set sdc $root/constraints/$top/$mode.sdc
+set sdc $constraints/$mode.sdc
 
 # Check the inputs
 if {$corner ni {SS FF}} {
@@ -137,6 +138,62 @@ if {[llength $bare] || [llength $partial]} {
 }
 if {[llength $failures]} { finish [list unannotated_drivers [llength $bare] partly_annotated_drivers [llength $partial]] }
 
+# Count port budgets from the top's own registers
+# The constraints' helper averages the clock arrival over every register it
+# sees, which here includes the partitions' 70,000, while the top's sign-off
+# sees the partitions as macros and averages over the top's registers only.
+# Whenever a sourced file defines at_mean_arrival, the helper's register list
+# is cut to the top's registers, so that its own procs take the mean and the
+# nearest register from those alone.
+namespace eval ::flat {
+    variable inside "^(?:[join $instances |])/"
+    variable means {}
+    variable references {}
+    variable wrapped 0
+}
+
+proc ::flat::own_sinks {clock} {
+    variable inside
+    variable means
+    set kept {}
+    dict for {scene pins} [::flat::helper_sinks $clock] {
+        set own [dict filter $pins script {pin time} { expr {![regexp $inside [get_full_name $pin]]} }]
+        if {![dict size $own]} { error "no register outside the partitions is clocked by $clock" }
+        dict set means [get_name [get_clocks $clock]] [list [dict size $own] [::clock_arrival::mean $own] \
+            [dict size $pins] [::clock_arrival::mean $pins]]
+        dict set kept $scene $own
+    }
+    return $kept
+}
+
+proc ::flat::at_own_mean {clock} {
+    variable references
+    set words [::flat::helper_at_mean_arrival $clock]
+    if {[dict exists $words -reference_pin]} {
+        dict set references [dict get $words -clock] [get_full_name [dict get $words -reference_pin]]
+    }
+    return $words
+}
+
+# Wrap the helper again after each file that defines it
+set ::flat::forward {::flat::at_own_mean $clock}
+proc ::flat::take_over {command code result op} {
+    if {$code != 0 || ![llength [info procs ::at_mean_arrival]]} return
+    if {[info body ::at_mean_arrival] eq $::flat::forward} return
+    if {![llength [info procs ::clock_arrival::sinks]] || ![llength [info procs ::clock_arrival::mean]]} {
+        error "at_mean_arrival comes without ::clock_arrival::sinks and ::clock_arrival::mean,\
+            so its registers cannot be cut to the top's"
+    }
+    foreach {name kept} {::clock_arrival::sinks ::flat::helper_sinks ::at_mean_arrival ::flat::helper_at_mean_arrival} {
+        if {[llength [info commands $kept]]} { rename $kept "" }
+        rename $name $kept
+    }
+    proc ::clock_arrival::sinks {clock} {::flat::own_sinks $clock}
+    proc ::at_mean_arrival {clock} $::flat::forward
+    set ::flat::wrapped 1
+}
+trace add execution source leave ::flat::take_over
+
 # Read the mode's constraints on the built tree
 # Port budgets count from the mean arrival of the propagated tree, so the
 # constraints come after the parasitics. The timer only warns where a name
@@ -145,6 +202,7 @@ set ::clock_tree_built 1
 utl::teeStringBegin
 set read_failed [catch {read_sdc $sdc} message]
 set log [utl::teeStringEnd]
+trace remove execution source leave ::flat::take_over
 if {$read_failed} {
     lappend failures "[file tail $sdc] stopped: $message"
     finish {}
@@ -152,6 +210,24 @@ if {$read_failed} {
 set misses [regexp -all -inline -line {^\[WARNING STA-[0-9]+\].*(?:not found|does nothing|matches nothing|is empty).*$} $log]
 if {[llength $misses]} { lappend failures "[llength $misses] names in [file tail $sdc] match nothing" }
 set_propagated_clock [all_clocks]
+
+# Report each clock's reference register
+if {[llength [info procs ::at_mean_arrival]] && !$::flat::wrapped} {
+    lappend failures "at_mean_arrival was defined outside a sourced file and still counts every register"
+}
+set figures {}
+dict for {clock mean} $::flat::means {
+    lassign $mean own own_mean all all_mean
+    if {![dict exists $::flat::references $clock]} {
+        lappend failures "$clock has a mean arrival but no reference register"
+        continue
+    }
+    set pin [dict get $::flat::references $clock]
+    puts [format "flat: %s budgets count from %s, mean of %d top registers %.1f ps (of all %d, %.1f ps)" \
+        $clock $pin $own $own_mean $all $all_mean]
+    lappend figures ${clock}_reference $pin ${clock}_top_mean_ps [format %.1f $own_mean] \
+        ${clock}_top_registers $own ${clock}_all_mean_ps [format %.1f $all_mean]
+}
 
 # Derate the macros of the partitions
 # The banks and the candidate store have a typical view only. The partition's
@@ -170,41 +246,80 @@ if {[string trim $report] ne "" && ![regexp {There (?:are|is) ([0-9]+) unclocked
 }
 if {$unclocked} { lappend failures "$unclocked register clock pins without a clock" }
 
-# Measure slack on both sides
-# Every path counts in the figures, but only paths that neither start nor
-# end at a port are judged. The port budgets are the top's and count from the mean clock
-# arrival of the top's own registers, as sign-off judges them at the top; in
-# this session the mean takes in the partitions' 70,000 registers as well,
-# which moves every port path by several picoseconds.
-set figures [list unannotated_drivers 0 partly_annotated_drivers 0 unclocked_registers $unclocked]
+# Judge every path, ports included
+lappend figures unannotated_drivers 0 partly_annotated_drivers 0 unclocked_registers $unclocked
 foreach {side name} {max setup min hold} {
     set wns [sta::worst_slack -$side]
     set tns [sta::total_negative_slack -$side]
     set count [sta::endpoint_violation_count $side]
     lappend figures ${name}_wns_ps [format %.1f $wns] ${name}_tns_ps [format %.1f $tns] ${name}_violators $count
     puts [format "flat: %s WNS %.1f ps, TNS %.1f ps, %d violating endpoints" $name $wns $tns $count]
+    if {$count} {
+        set worst [lindex [lsort -real -index 0 [lmap end [find_timing_paths -path_delay $side -group_path_count 1] {
+            list [get_property $end slack] $end
+        }]] 0 1]
+        lappend failures [format "%s slack %.1f ps at %d endpoints, worst from %s to %s" $name $wns $count \
+            [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
+    }
+}
 
-    # Sort each violating endpoint's worst path by whether a port ends it
-    set inner 0
-    set ported 0
-    set inner_worst 0.0
-    foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001] {
-        set start [get_property $end startpoint]
-        set finish [get_property $end endpoint]
-        if {[get_property $start is_port] || [get_property $finish is_port]} {
-            incr ported
-        } else {
-            incr inner
-            set inner_worst [expr {min($inner_worst, [get_property $end slack])}]
-        }
+# Split the worst setup slack by the kind of endpoint
+# Paths into a latch are left out here, since a latch that borrows shows a
+# slack of zero; the lockup latches are reported below instead.
+proc worst_to {targets} {
+    if {![llength $targets]} { return "" }
+    set ends [find_timing_paths -path_delay max -to $targets -group_path_count 1]
+    lindex [lsort -real -index 0 [lmap end $ends { list [get_property $end slack] $end }]] 0 1
+}
+set macros [concat {*}[lmap macro $kit_macros { get_cells -quiet -hierarchical -filter "ref_name == $macro" }]]
+set kinds [list flops [all_registers -edge_triggered -cells] macro_pins $macros ports [all_outputs]]
+set kind_reports {}
+set line {}
+foreach {kind targets} $kinds {
+    set end [worst_to $targets]
+    set label [string map {_ " "} $kind]
+    if {$end eq ""} {
+        lappend failures "no timed path ends at $label"
+        continue
     }
-    if {$inner + $ported != $count} {
-        lappend failures "$name: [expr {$inner + $ported}] violating paths found for $count violating endpoints"
+    set slack [get_property $end slack]
+    with_output_to_variable text { sta::report_path_ends [list $end] }
+    lappend kind_reports $label $text
+    lappend figures setup_worst_${kind} [format "%.1f %s %s" $slack \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    lappend line [format "%s %.1f ps" $label $slack]
+}
+puts "flat: setup worst slack into [join $line {, }], latches left out"
+
+# Measure the lockup latches' borrowing
+# The limit is the latch's open phase less its setup time, with the clock
+# latency difference and pessimism removal that the timer applies.
+set lockups [get_cells -quiet scan_lockup*]
+set lockup_reports {}
+if {![llength $lockups]} { lappend failures "no scan lockup latch in $top" }
+foreach cell $lockups {
+    set label [get_full_name $cell]
+    set ends [find_timing_paths -path_delay max -to [get_pins $label/D] -group_path_count 1]
+    if {[llength $ends] != 1 || ![[lindex $ends 0] is_latch_check]} {
+        lappend failures "$label: no latch setup path into its D"
+        continue
     }
-    lappend figures ${name}_port_violators $ported ${name}_inner_violators $inner
-    puts [format "flat: %s misses at %d endpoints of port paths and %d of other paths (worst %.1f ps)" \
-        $name $ported $inner $inner_worst]
-    if {$inner} { lappend failures [format "%s slack %.1f ps at %d endpoints off the ports" $name $inner_worst $inner] }
+    with_output_to_variable text { sta::report_path_ends $ends }
+    lappend lockup_reports $text
+    set limit ""
+    set borrow ""
+    regexp -line {^\s*max time borrow\s+(-?[0-9.]+)\s*$} $text -> limit
+    if {![regexp -line {^\s*actual time borrow\s+(-?[0-9.]+)\s*$} $text -> borrow] &&
+        [regexp -line {^\s*time given to endpoint\s} $text]} {
+        set borrow 0.0
+    }
+    if {$limit eq "" || $borrow eq ""} {
+        lappend failures "$label: borrowing not found in its path report"
+        continue
+    }
+    lappend figures ${label}_borrow_ps [format %.1f $borrow] ${label}_borrow_limit_ps [format %.1f $limit]
+    puts [format "flat: %s borrows %.1f ps of at most %.1f ps, slack %.1f ps" $label $borrow $limit \
+        [get_property [lindex $ends 0] slack]]
 }
 
 # Write the worst five paths each way
@@ -225,6 +340,8 @@ foreach {side name} {max setup min hold} {
     with_output_to_variable text { sta::report_path_ends $ends }
     puts $out "\n[string totitle $name] paths\n\n$text"
 }
+foreach {label text} $kind_reports { puts $out "\nWorst setup path into $label\n\n$text" }
+puts $out "\nLockup latches\n\n[join $lockup_reports \n]"
 with_output_to_variable text { report_clock_latency }
 puts $out "\nClock latency\n\n$text"
 close $out
