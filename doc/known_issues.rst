@@ -36,9 +36,13 @@ Verification
 - The cluster bench checks each partition's packets in window order but not
   the merger's round-robin order, which shows only when two requests meet
   in one cycle. The mutant on the merger's round-robin mask survives.
-- Surviving mutants that no test reaches yet: in the partition, posterior
-  banks read in iteration 1 (power only) and the read-only pass's write
-  gate held open (writes that nothing reads); in the cluster, partition 5's
+- The partition bench counts every macro's reads and writes in each window
+  against the specification's Memory accesses section, so enables that
+  stay high outside the schedule fail it. It attaches a counter to each
+  macro model and has not run on the gate-level netlists. The partition's
+  draw of mutants has no survivor (run P7 function checks: 30 of 30 and 20
+  of 20).
+- Surviving mutants that no test reaches yet: in the cluster, partition 5's
   code type forced to Z (it is Z), a counter that needs a million rounds,
   a busy term and an inverted solutions-count register with no visible
   effect in any run.

@@ -336,6 +336,52 @@ under test and the best solution. At the window's end the chosen slot is
 read into the result register, which holds the packet and the fold while
 the next window runs.
 
+Memory accesses
+---------------
+
+A macro is enabled only for the accesses that the schedule needs, so the
+accesses of a window follow from its passes. A read is a rising clock edge
+at the macro with its read enable high (``ren_in``, or ``ce_in`` with
+``we_in`` low), and a write is one with its write enable high (``wen_in``,
+or ``ce_in`` with ``we_in`` high). No macro is accessed while no window is
+in flight. Every access of a window comes before the first beat of its
+correction packet, and the next window's first access comes after it.
+
+For a window with the cap N in force and u iterations used, the passes with
+writes are 1 to P, where P = u + 1 when the window stops before the cap
+(u < N) and P = N otherwise. Pass 1 reads no bank. The posterior banks are
+read in passes 2 to u + 1, which include the read-only pass when u = N.
+The candidate store takes the 8 words of each write pass's decision and
+gives the 8 words of the result, which is read as zeros without an access
+when it is the all-zero decision d(0).
+
+A window that stops before the cap has already issued rows 0 to 2 of pass
+u + 2 when the stop takes effect, and these rows run to completion. They
+read the posterior banks. Unless pass u + 2 is the read-only pass
+(u = N - 1), they also read and write the message banks and write the
+column that completes at row 2 (a right-block column for X, a left-block
+column for Z), and in the first window m(-1, 0) to m(-1, 2).
+
+Each macro's accesses in a window are given below, with o = 1 for a window
+that stops before the cap, f = 1 when in addition u <= N - 2, and w0 = 1 for
+the first window after a core reset (each 0 otherwise).
+
+====================  ============================  ==============================
+macro                 reads                         writes
+====================  ============================  ==============================
+A1 to B3, each        72 u + 3 o                    72 P, plus f in each bank of
+                                                    the block that completes at
+                                                    row 2
+M0                    60 u + 3 o                    60 P
+M1                    (60 + 12 w0) u + 3 o w0       (60 + 12 w0) P + 3 f w0
+message bank, each    72 (P - 1) + 3 f              72 P + 3 f
+candidate store       8, or 0 for the result d(0)   8 P
+====================  ============================  ==============================
+
+The first window after a reset that runs to a cap of 28 thus makes 15,792
+posterior reads, 15,792 posterior writes, 5,832 message reads, 6,048
+message writes and 224 store writes.
+
 Partition structure
 -------------------
 
@@ -491,8 +537,8 @@ their spacing allows, because M9 has 0.4 ohm a square and each rail's bump
 feeds about 5,000 um2 at full load. The bumps stand on a 50 um grid over
 the whole L with VDD and VSS in a checkerboard; sign-off feeds each rail at
 points on its M9 straps under a 20 um pad. The partition's LEF lists each
-M6 supply strap as abutting pieces of 10.8 um, one pitch of the top's M7
-straps, because the top's drop analysis joins a block's supply pin to its
+M6 supply strap as 13 abutting pieces of about 10.55 um, close to one
+pitch of the top's M7 straps (10.8 um), because the top's drop analysis joins a block's supply pin to its
 grid at one point of each pin shape. Whole straps would put every
 partition's current into the top's grid under the straps' middles. The partition's bank clock
 buffers sit under a core strap pair, since at the bank halo's edge their
