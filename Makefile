@@ -77,54 +77,130 @@ GATE_TOP_CHAINS ?= $(TOP)/place/scan_chains.txt
 .PHONY: gatesim scan-shift-bpd_partition scan-shift-bpd_cluster reset-x-bpd_partition reset-x-bpd_cluster
 gatesim: scan-shift-bpd_partition scan-shift-bpd_cluster reset-x-bpd_partition reset-x-bpd_cluster
 
-scan-shift-bpd_partition: $(PART)/final/final.gds
+scan-shift-bpd_partition: $(PART_FINAL_STAGES)
 	$(sim_run) $(PYTHON) scripts/scan_shift.py --level bpd_partition --netlist $(GATE_PART_NETLIST) \
 	  --chain-file $(GATE_PART_CHAINS) --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/scan-bpd_partition
 
-scan-shift-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
+scan-shift-bpd_cluster: $(TOP_FINAL_STAGES)
 	$(sim_run) $(PYTHON) scripts/scan_shift.py --level bpd_cluster --netlist $(GATE_TOP_NETLIST) \
 	  --partition-netlist $(GATE_PART_NETLIST) --chain-file $(GATE_TOP_CHAINS) \
 	  --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/scan-bpd_cluster
 
-reset-x-bpd_partition: $(PART)/final/final.gds
+reset-x-bpd_partition: $(PART_FINAL_STAGES)
 	$(sim_run) $(PYTHON) scripts/reset_x.py --level bpd_partition --netlist $(GATE_PART_NETLIST) --register-read \
 	  --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/reset-bpd_partition
 
-reset-x-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
+reset-x-bpd_cluster: $(TOP_FINAL_STAGES)
 	$(sim_run) $(PYTHON) scripts/reset_x.py --level bpd_cluster --netlist $(GATE_TOP_NETLIST) \
 	  --partition-netlist $(GATE_PART_NETLIST) --kit-models $(GATE_KIT_MODELS) --work $(GATESIM)/reset-bpd_cluster
 
 # Idle and typical standard-cell power against full load, on the final
 # layouts, and the static drop of both levels at 1.25 times full load
 POWER_THREADS ?= 4
+POWER_OPTIONS ?=
 .PHONY: power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
 
-power-ratio-bpd_partition: $(PART)/final/final.gds
-power-ratio-bpd_cluster: $(PART)/final/final.gds $(TOP)/final/final.gds
+power-ratio-bpd_partition: $(PART_FINAL_STAGES)
+power-ratio-bpd_cluster: $(TOP_FINAL_STAGES)
 power-ratio-bpd_partition power-ratio-bpd_cluster: power-ratio-%:
 	POWER_SIM="$(POWER_SIM)" POWER_LAYOUT="$(POWER_LAYOUT)" \
-	$(PYTHON) scripts/power_ratio.py $* --threads $(POWER_THREADS)
+	$(PYTHON) scripts/power_ratio.py $* --threads $(POWER_THREADS) $(POWER_OPTIONS)
+
+# Every sign-off run empties its own folder first, so a pass keeps copies of
+# both levels' reports and drop logs for a later run that needs them both
+IR_REPORTS ?= build/signoff
+IR_KEPT := $(BUILD)/ir_sum
 
 ir-sum:
-	$(PYTHON) scripts/ir_sum.py --partition build/signoff/bpd_partition/report.json \
-	  --cluster build/signoff/bpd_cluster/report.json
+	$(PYTHON) scripts/ir_sum.py --partition $(IR_REPORTS)/bpd_partition/report.json \
+	  --cluster $(IR_REPORTS)/bpd_cluster/report.json
+ifneq ($(IR_REPORTS),$(IR_KEPT))
+	for level in $(LEVELS); do \
+	  mkdir -p $(IR_KEPT)/$$level/ir && cp $(IR_REPORTS)/$$level/report.json $(IR_KEPT)/$$level/ && \
+	  cp $(IR_REPORTS)/$$level/ir/*.log $(IR_KEPT)/$$level/ir/ || exit 1; \
+	done
+endif
+
+# Top grid vias at every crossing of an M7 strap with a partition's M6 supply
+# strap, which the partition's split supply pins in the drop analysis assume
+GRID_DEF ?= $(TOP)/final/final.def
+GRID_LEF ?= $(PART)/views/bpd_partition.lef
+
+.PHONY: grid-vias
+grid-vias:
+	$(PYTHON) scripts/grid_vias.py --def $(GRID_DEF) --lef $(GRID_LEF)
 
 # Whole sign-off
 # Rebuilds both levels to GDS with their views and pictures, runs the sign-off
 # command on each level and then the own checks. It fails unless both levels
 # give SIGNOFF PASS and every own check passes; an open item counts as a miss.
+# Steps overlap where their inputs allow: the cluster's flow starts from the
+# placed partition's abstract, the partition's sign-off runs beside the
+# cluster's routing, and the own checks run beside the cluster's sign-off.
+# Only one sign-off run is active at a time. Each step keeps its log and
+# result in build/signoff_steps.
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := gatesim flat-timing layout-targets power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_FLAGS ?=
+SIGNOFF_STEPS_DIR := build/signoff_steps
+OWN_CHECKS := gatesim flat-timing layout-targets grid-vias power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
+SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-layouts
 
 signoff:
-	$(MAKE) final-bpd_partition views-bpd_partition final-bpd_cluster final-pictures
+	rm -rf $(SIGNOFF_STEPS_DIR)
+	mkdir -p $(SIGNOFF_STEPS_DIR)
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(addprefix step-,$(SIGNOFF_STEPS)) || true
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  result="not run"; seconds=-; \
+	  [ -f $(SIGNOFF_STEPS_DIR)/$$step.result ] && read result seconds < $(SIGNOFF_STEPS_DIR)/$$step.result; \
+	  printf "signoff: %-28s %-8s %6s s\n" $$step "$$result" $$seconds; \
+	  [ "$$result" = pass ] || failed=$$((failed + 1)); \
+	done; \
+	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/signoff-*.log | sed 's/^/signoff: /'; \
+	[ $$failed -eq 0 ] && echo "signoff: both levels pass and every own check passes" || \
+	  { echo "signoff: $$failed steps failed"; exit 1; }
+
+# Layouts and pictures that the steps read
+signoff-layouts-bpd_partition: final-bpd_partition views-bpd_partition $(PART)/final/bpd_partition.png
+signoff-layouts-bpd_cluster: final-bpd_cluster $(TOP)/final/bpd_cluster.png
+.PHONY: signoff-layouts-bpd_partition signoff-layouts-bpd_cluster
+
+# Step order
+step-signoff-bpd_partition: signoff-layouts-bpd_partition
+step-signoff-bpd_cluster: step-signoff-bpd_partition signoff-layouts-bpd_cluster
+$(addprefix step-,$(filter-out ir-sum,$(OWN_CHECKS))): signoff-layouts-bpd_partition signoff-layouts-bpd_cluster
+step-ir-sum: step-signoff-bpd_partition step-signoff-bpd_cluster
+
+# A level's sign-off passes only with the verdict SIGNOFF PASS
+$(addprefix step-signoff-,$(LEVELS)): step-signoff-%:
+	@start=$$(date +%s); echo "signoff: $* started"; \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_STEPS_DIR)/signoff-$*.log 2>&1; \
+	if grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_DIR)/signoff-$*.log; then result=pass; else result=FAIL; fi; \
+	seconds=$$(($$(date +%s) - start)); echo "$$result $$seconds" > $(SIGNOFF_STEPS_DIR)/signoff-$*.result; \
+	echo "signoff: $* $$result in $$seconds s"; tail -n 3 $(SIGNOFF_STEPS_DIR)/signoff-$*.log | sed 's/^/    /'; \
+	[ $$result = pass ]
+
+$(addprefix step-,$(OWN_CHECKS)): step-%:
+	@start=$$(date +%s); echo "signoff: own check $* started"; \
+	if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
+	seconds=$$(($$(date +%s) - start)); echo "$$result $$seconds" > $(SIGNOFF_STEPS_DIR)/$*.result; \
+	echo "signoff: own check $* $$result in $$seconds s"; \
+	if [ $$result != pass ]; then tail -n 12 $(SIGNOFF_STEPS_DIR)/$*.log | sed 's/^/    /'; exit 1; fi
+
+# Release
+# The sign-off command's release bars on both levels, after a whole sign-off:
+# the planted faults of the own checks reuse the dumps and the kept drop
+# reports that it leaves in build/.
+.PHONY: release
+release:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) | tee build/signoff_$$level.log; \
-	  grep -q '^SIGNOFF PASS' build/signoff_$$level.log || status=1; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: own check $$check failed"; status=1; }; \
+	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_STEPS_DIR)/release-$$level.log 2>&1; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_DIR)/release-$$level.log || status=1; \
+	  echo "release: $$level $$(tail -n 1 $(SIGNOFF_STEPS_DIR)/release-$$level.log)"; \
 	done; \
 	exit $$status
 

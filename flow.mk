@@ -215,12 +215,20 @@ $(TOP)/place/bpd_cluster.png: $(TOP)/place/bpd_cluster.odb $(call stale,$(TOP)/s
 check_floorplan = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/$(BUILD)/$1 CHECK_LEVEL=$1 CHECK_DEF=$2 CHECK_CHAINS=$3 \
 	$(OPEN_TOOL) -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(PART)/place/bpd_partition.odb $(TOP)/place/bpd_cluster.odb
+PLACED_STAGES ?= $(PART)/place/bpd_partition.odb $(TOP)/place/bpd_cluster.odb
+
+check-floorplan: $(PLACED_STAGES)
 	$(call check_floorplan,bpd_partition,$(PART)/place/bpd_partition.def,$(PART)/place/scan_chains.txt)
 	$(call check_floorplan,bpd_cluster,$(TOP)/place/bpd_cluster.def,)
 
 # Own checks of the final layouts
 .PHONY: flat-timing layout-targets layout-targets-bpd_partition layout-targets-bpd_cluster
+
+# Final layouts that the own checks of each level wait for
+# A planted fault sets these empty, so that its copy is checked as it stands
+# and no stage is remade from the files that the copy lacks.
+PART_FINAL_STAGES ?= $(PART)/final/final.gds
+TOP_FINAL_STAGES ?= $(PART)/final/final.gds $(TOP)/final/final.gds
 
 # Flat timing of the cluster with eight copies of the partition
 # One session for each mode and corner, since corners loaded together mix
@@ -274,10 +282,10 @@ layout_targets = mkdir -p $(BUILD)/$1/targets; status=0; \
 
 layout-targets: layout-targets-bpd_partition layout-targets-bpd_cluster
 
-layout-targets-bpd_partition: $(PART)/final/final.gds
+layout-targets-bpd_partition: $(PART_FINAL_STAGES)
 	@$(call layout_targets,bpd_partition,,$(PART)/floorplan/bpd_partition.odb:SS:utilization \
 	  $(PART)/final/bpd_partition.odb:SS:slvt+clocks $(PART)/final/bpd_partition.odb:FF:clocks)
 
-layout-targets-bpd_cluster: $(TOP)/final/final.gds
+layout-targets-bpd_cluster: $(TOP_FINAL_STAGES)
 	@$(call layout_targets,bpd_cluster,$(TOP_TIMING_VIEWS)/bpd_partition.lef,$(TOP)/final/bpd_cluster.odb:SS:channels+slvt+clocks \
 	  $(TOP)/final/bpd_cluster.odb:FF:clocks)

@@ -126,3 +126,73 @@ reason = "each reset input reaches only two-flop synchronizers, one in each doma
 # every partition's every window to its cap, as that workload does.
 [power]
 macro_mw.bpd_partition = 68.704
+
+# Faults of the own checks
+# Each damages a built file of the copy and runs one own check on it, with
+# the final or placed stages emptied so that no layout is remade in the copy.
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py build/bpd_cluster/final/bpd_cluster.v build/bpd_cluster/place/scan_chains.txt"
+command = "make --no-print-directory scan-shift-bpd_cluster TOP_FINAL_STAGES= SIM_THREADS=1"
+says = "scan shift: FAIL"
+needs = ["build/bpd_cluster/final/bpd_cluster.v", "build/bpd_partition/final/bpd_partition.v"]
+release = true
+
+[[fault]]
+name = "reset_tied_off"
+build = "python3 tests/faults/drop_reset.py bpd_cluster build/bpd_cluster/final/bpd_cluster.v --partition-netlist build/bpd_partition/final/bpd_partition.v"
+command = "make --no-print-directory reset-x-bpd_cluster TOP_FINAL_STAGES= SIM_THREADS=1"
+says = "reset: FAIL"
+needs = ["build/bpd_cluster/final/bpd_cluster.v", "build/bpd_partition/final/bpd_partition.v"]
+release = true
+
+[[fault]]
+name = "slowed_wires"
+build = "python3 tests/faults/scale_parasitics.py build/bpd_partition/views/bpd_partition.spef --factor 3"
+command = "make --no-print-directory flat-timing FLAT_STAGES= FLAT_MODES=func FLAT_CORNERS=SS CHECK_THREADS=1"
+says = "FAIL, setup slack"
+needs = ["build/bpd_cluster/final/bpd_cluster.v", "build/bpd_cluster/final/bpd_cluster.spef", "build/bpd_partition/views/bpd_partition.v", "build/bpd_partition/views/bpd_partition.spef"]
+release = true
+
+[[fault]]
+name = "partition_off_row"
+build = "FAULT_DB=build/bpd_cluster/final/bpd_cluster.odb FAULT_INSTANCE=u_part7 FAULT_MICRONS=10 make --no-print-directory CHECK_THREADS=1 --eval 'fault-edit: ; $(call check_run,tests/faults/move_partition.tcl,build/fault_edit.log); status=$$?; cat build/fault_edit.log; exit $$status' fault-edit"
+command = "make --no-print-directory layout-targets-bpd_cluster TOP_FINAL_STAGES= CHECK_THREADS=1"
+says = "out of range"
+needs = ["build/bpd_cluster/final/bpd_cluster.odb"]
+release = true
+
+# The power check reuses the dumps of its last run in build/power, whose logs
+# name them by absolute path
+[[fault]]
+name = "idle_activity"
+build = "python3 tests/faults/raise_activity.py build/power/bpd_cluster/sim/idle.saif"
+command = "python3 tests/faults/rebase_dumps.py build/power/bpd_cluster/sim && make --no-print-directory power-ratio-bpd_cluster TOP_FINAL_STAGES= POWER_THREADS=1 POWER_OPTIONS='--out build/power_fault --dump workload=build/power/bpd_cluster/sim/workload.saif --dump idle=build/power/bpd_cluster/sim/idle.saif --dump typical=build/power/bpd_cluster/sim/typical.saif'"
+says = "FAIL: idle at"
+needs = ["build/bpd_cluster/final/bpd_cluster.def", "build/bpd_cluster/final/bpd_cluster.v", "build/bpd_partition/final/bpd_partition.def", "build/bpd_partition/final/bpd_partition.v", "build/power/bpd_cluster/sim/workload.saif", "build/power/bpd_cluster/sim/idle.saif", "build/power/bpd_cluster/sim/typical.saif"]
+release = true
+
+# The summed drop reads the reports that its last pass kept in build/ir_sum,
+# since each sign-off run empties its own folder first
+[[fault]]
+name = "higher_drop"
+build = "python3 tests/faults/raise_drop.py build/ir_sum/bpd_cluster/report.json"
+command = "make --no-print-directory ir-sum IR_REPORTS=build/ir_sum"
+says = "ir-sum: FAIL"
+release = true
+
+[[fault]]
+name = "partition_off_slot"
+build = "python3 tests/faults/move_partition_def.py build/bpd_cluster/place/bpd_cluster.def"
+command = "make --no-print-directory check-floorplan PLACED_STAGES="
+says = "not in slot"
+needs = ["build/bpd_partition/place/bpd_partition.def", "build/bpd_cluster/place/bpd_cluster.def"]
+release = true
+
+[[fault]]
+name = "grid_via_missing"
+build = "python3 tests/faults/drop_grid_via.py build/bpd_cluster/final/final.def"
+command = "make --no-print-directory grid-vias"
+says = "grid-vias: FAIL"
+needs = ["build/bpd_cluster/final/final.def", "build/bpd_partition/views/bpd_partition.lef"]
+release = true

@@ -81,3 +81,48 @@ driver = "BUFx4_ASAP7_75t_R"
 what = "unread_input"
 names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no partition register has a field above bit 23; the top drives whole 32-bit words"
+
+# Faults of the own checks
+# Each damages a built file of the copy and runs one own check on it, with
+# the final or placed stages emptied so that no layout is remade in the copy.
+[[fault]]
+name = "cut_scan_chain"
+build = "python3 tests/faults/cut_scan_chain.py build/bpd_partition/final/bpd_partition.v build/bpd_partition/place/scan_chains.txt"
+command = "make --no-print-directory scan-shift-bpd_partition PART_FINAL_STAGES= SIM_THREADS=1"
+says = "scan shift: FAIL"
+needs = ["build/bpd_partition/final/bpd_partition.v"]
+release = true
+
+[[fault]]
+name = "reset_tied_off"
+build = "python3 tests/faults/drop_reset.py bpd_partition build/bpd_partition/final/bpd_partition.v"
+command = "make --no-print-directory reset-x-bpd_partition PART_FINAL_STAGES= SIM_THREADS=1"
+says = "reset: FAIL"
+needs = ["build/bpd_partition/final/bpd_partition.v"]
+release = true
+
+[[fault]]
+name = "slvt_swapped"
+build = "FAULT_DB=build/bpd_partition/final/bpd_partition.odb FAULT_CELLS=6000 make --no-print-directory CHECK_THREADS=1 --eval 'fault-edit: ; $(call check_run,tests/faults/swap_slvt.tcl,build/fault_edit.log); status=$$?; cat build/fault_edit.log; exit $$status' fault-edit"
+command = "make --no-print-directory layout-targets-bpd_partition PART_FINAL_STAGES= CHECK_THREADS=1"
+says = "limit 28%, FAIL"
+needs = ["build/bpd_partition/floorplan/bpd_partition.odb", "build/bpd_partition/final/bpd_partition.odb"]
+release = true
+
+# The power check reuses the dumps of its last run in build/power, whose logs
+# name them by absolute path
+[[fault]]
+name = "idle_activity"
+build = "python3 tests/faults/raise_activity.py build/power/bpd_partition/sim/idle.saif"
+command = "python3 tests/faults/rebase_dumps.py build/power/bpd_partition/sim && make --no-print-directory power-ratio-bpd_partition PART_FINAL_STAGES= POWER_THREADS=1 POWER_OPTIONS='--out build/power_fault --dump workload=build/power/bpd_partition/sim/workload.saif --dump idle=build/power/bpd_partition/sim/idle.saif --dump typical=build/power/bpd_partition/sim/typical.saif'"
+says = "FAIL: idle at"
+needs = ["build/bpd_partition/final/bpd_partition.def", "build/bpd_partition/final/bpd_partition.v", "build/power/bpd_partition/sim/workload.saif", "build/power/bpd_partition/sim/idle.saif", "build/power/bpd_partition/sim/typical.saif"]
+release = true
+
+[[fault]]
+name = "pin_off_edge"
+build = "python3 tests/faults/move_pin_def.py build/bpd_partition/place/bpd_partition.def"
+command = "make --no-print-directory check-floorplan PLACED_STAGES="
+says = "is not on the north edge"
+needs = ["build/bpd_partition/place/bpd_partition.def", "build/bpd_cluster/place/bpd_cluster.def"]
+release = true
