@@ -38,6 +38,7 @@ bench:
 	done
 
 include flow.mk
+include views.mk
 
 # Function checks of one level, as CI runs them
 function: $(foreach level,$(LEVELS),function-$(level))
