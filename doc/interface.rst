@@ -56,10 +56,20 @@ Correction packet
 ~~~~~~~~~~~~~~~~~
 
 A packet carries one partition's result for one window in four beats, with
-``tlast`` on the fourth. The merger forwards whole packets, taking the
-partitions in round-robin order from the one after the last served. The
-order applies to grants, which the merger makes as requests arrive, one a
-cycle, so it shows only when requests meet in one cycle.
+``tlast`` on the fourth. A partition requests the output once its packet
+is ready, and the merger forwards whole packets in the order in which it
+grants the requests. A partition's packets leave in window order.
+
+The merger grants one request a cycle. Of the partitions waiting, it
+grants the first one after the partition granted last, counting upwards
+and wrapping from 7 to 0. After a core reset it counts from partition 0.
+The order shows only when requests meet, since a request that finds none
+waiting is granted in the cycle after it arrives. The syndrome and correction spines
+are balanced, so partitions that start a window on the same syndrome
+packet and need the same number of cycles for it request in the same
+cycle. This holds, for example, for windows that all run to the same
+iteration cap. If partition 3 was granted last and partitions 0, 2, 5 and
+7 request in one cycle, their packets leave in the order 5, 7, 0, 2.
 
 Header beat:
 
@@ -255,8 +265,8 @@ Where requests meet
 - The candidate store's port: the result read at a window's end has
   priority over nothing else in that cycle, since no decision is written
   between windows.
-- The merger serves partitions in round-robin order; a partition's packets
-  leave in window order.
+- Correction requests in one cycle: the merger grants them in the
+  round-robin order given under Correction packet.
 
 Resets
 ------

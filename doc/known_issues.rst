@@ -33,19 +33,32 @@ Design
 Verification
 ------------
 
-- The cluster bench checks each partition's packets in window order but not
-  the merger's round-robin order, which shows only when two requests meet
-  in one cycle. The mutant on the merger's round-robin mask survives.
+- The cluster bench checks the merger's order when requests meet, with one
+  test (``test_merger_order`` in ``+test=basic``) in which partition 7 and
+  partitions below the last one served request in the same cycle. Other
+  meets are checked only where the cases happen to make them.
 - The partition bench counts every macro's reads and writes in each window
   against the specification's Memory accesses section, so enables that
   stay high outside the schedule fail it. It attaches a counter to each
   macro model and has not run on the gate-level netlists. The partition's
   draw of mutants has no survivor (run P7 function checks: 30 of 30 and 20
   of 20).
-- Surviving mutants that no test reaches yet: in the cluster, partition 5's
-  code type forced to Z (it is Z), a counter that needs a million rounds,
-  a busy term and an inverted solutions-count register with no visible
-  effect in any run.
+- Three control mutants of the cluster survive, and the draw's bar (14 of
+  20) is met at 17 of 20. The ROUNDS counter's upper half (bit 4 stuck)
+  first shows after 1,114,112 delivered rounds, over 10 million core
+  cycles, which no bench run reaches; the register cannot be preset. The
+  busy term without ``ac_valid`` in partition 6's decoder never differs,
+  because a stop always ends on row 2 of a pass and other busy terms are
+  high whenever ``ac_valid`` is, in every cycle of all eight runs. The
+  inverted bit 1 of partition 3's solutions count is read only on decision
+  cycles, 76 cycles after a window's start and every 72 after, and flips an
+  odd number of times between reads, so it always reads back right. These
+  are reasoned from the bench's probes, not proved.
+- The rotation module ``bpd_rotate`` is kept out of the cluster's mutant
+  draw, since its select is tied to Z in the odd partitions and a select
+  stuck at 1 is equivalent there. The keep covers the module in all eight
+  partitions, so the same fault in the X partitions, where it is real, is
+  not drawn at the cluster level; the partition's own draw includes it.
 - The case ``part_meas_clip`` reaches the measurement clip of -193 at one
   element of one column only, chosen because cases sensitive at every
   element were too rare to find; its generator checks it with a 9-bit copy

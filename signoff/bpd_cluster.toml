@@ -121,6 +121,11 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset input reaches only two-flop synchronizers, one in each domain"
 
+# The rotation's select is a strap, tied to Z in four partitions
+[[mutants.keep]]
+module = "bpd_rotate"
+reason = "bpd_rotate only chooses the X or the Z rotation by code_type. u_part1, u_part3, u_part5 and u_part7 tie code_type to 1'b1 (rtl/bpd_cluster.v line 1181 for u_part5), and bpd_partition copies it into code_type_q on the partition clock, whose edges the root gate passes throughout the core reset, so a select stuck at 1 changes nothing in those partitions once reset has acted (mutant 16 of the last draw). The keep covers the module in all eight partitions, so the same fault in the X partitions u_part0, u_part2, u_part4 and u_part6, where it is real, is not drawn either."
+
 # Power of each partition copy in the cluster's power and drop analysis: the
 # partition's own workload figure from its sign-off run (P5). Full load runs
 # every partition's every window to its cap, as that workload does.

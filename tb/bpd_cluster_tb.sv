@@ -27,7 +27,7 @@ module bpd_cluster_tb;
 
   // cluster and partition registers
   localparam logic [7:0] CL_ID = 8'd0, CL_STATUS = 8'd1, CL_DROPPED = 8'd2, CL_ROUNDS = 8'd3, CL_RESULTS = 8'd4;
-  localparam logic [7:0] P_ID = 8'd0, P_SEED = 8'd8, P_WINDOWS = 8'd16, P_ITER_CYCLES = 8'd19;
+  localparam logic [7:0] P_ID = 8'd0, P_CONTROL = 8'd1, P_SEED = 8'd8, P_WINDOWS = 8'd16, P_ITER_CYCLES = 8'd19;
   localparam int ITERATION_CYCLES = 81;
 
   // clocks and resets
@@ -108,6 +108,7 @@ module bpd_cluster_tb;
   bit          last_cor_wait = 1'b0;
   logic [64:0] last_cor_beat;
   longint      progress_cycle = 0;
+  int          served [$];
 
   // reset bookkeeping
   bit          core_armed = 1'b0;
@@ -216,6 +217,7 @@ module bpd_cluster_tb;
       fail($sformatf("header %h names partition %0d", packet_beats[0], part));
       return;
     end
+    served.push_back(part);
     window = expect_next[part];
     if (window >= n_packets) begin
       fail($sformatf("case %s: partition %0d sent an extra packet, header %h", case_name, part, packet_beats[0]));
@@ -511,6 +513,7 @@ module bpd_cluster_tb;
     beat_index = 0;
     last_cor_wait = 1'b0;
     for (int p = 0; p < PARTS; p++) expect_next[p] = 0;
+    served.delete();
     for (int w = 0; w < 1024; w++) window_done_edge[w] = 0;
     align_lost = 1'b0;
     rounds_sent = 0;
@@ -688,6 +691,55 @@ module bpd_cluster_tb;
     check_counters("basic");
     run_case("cluster_strengths", 0, 0, 0);
     check_counters("strengths");
+    test_merger_order();
+  endtask
+
+  // append the grant order of partitions whose requests reach the merger in one cycle
+  function automatic void grant_order(input logic [7:0] met, inout int last, inout int order [$]);
+    for (int k = 1; k <= PARTS; k++)
+      if (met[(last + k) % PARTS]) begin
+        order.push_back((last + k) % PARTS);
+      end
+    last = order[$];
+  endfunction
+
+  // Every window of the strengths case runs to the cap, so partitions that
+  // start together request in one cycle. Partition 3 is held back for a few
+  // hundred cycles, so its packet leaves between those of the others and the
+  // next round-robin pass starts above it, with partition 7 and partitions
+  // below 3 meeting in that cycle.
+  task automatic test_merger_order();
+    int order [$];
+    int last;
+    string got, want;
+    load_case("cluster_strengths");
+    cor_mode = 0;
+    syn_gap_max = 0;
+    full_reset();
+    apply_config();
+    ring_write(4'd3, P_CONTROL, 32'd0);
+    feed_background(0, n_rounds - 1, 0);
+
+    // release partition 3 once the others decode window 0
+    while (rounds_sent < 7) tick();
+    ticks(100);
+    ring_write(4'd3, P_CONTROL, 32'd1);
+    wait_windows(n_packets, 8000);
+    while (feeding) tick();
+
+    // compare the packet order with the round-robin rule
+    last = PARTS - 1;
+    for (int w = 0; w < n_packets; w++) begin
+      grant_order(8'hF7, last, order);
+      grant_order(8'h08, last, order);
+    end
+    got = "";
+    want = "";
+    foreach (served[i]) got = {got, $sformatf(" %0d", served[i])};
+    foreach (order[i]) want = {want, $sformatf(" %0d", order[i])};
+    if (got != want) fail($sformatf("merger order: packets from partitions%s, expected%s", got, want));
+    else $display("merger order: packets from partitions%s ok", got);
+    check_counters("merger order");
   endtask
 
   task automatic test_backpressure();
