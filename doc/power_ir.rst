@@ -1,0 +1,130 @@
+Power and IR drop
+=================
+
+The cluster draws 555.2 mW at full load at the typical corner, and the
+eight partitions draw all but 5.5 mW of it. Within a partition, the twelve
+memories take most of the power and the standard cells the rest. Both
+levels meet the power ratios and the summed static drop of the Foamflower-BPD
+specification.
+
+Each level has one table below, with the run that gave each figure. The
+standard-cell and memory figures come from the power-ratio check, which ran
+on the same layouts as those runs. The totals and the drop come from each
+level's sign-off report.
+
+Partition
+---------
+
+================================  ========================  =======  ====
+figure                            value                     limit    run
+================================  ========================  =======  ====
+standard cells, full load         12.680 mW                          P6
+standard cells, typical load      3.054 mW                           P6
+standard cells, idle              0.374 mW                           P6
+typical load over full load       24.1%                     45%      P6
+idle over full load               3.0%                      15%      P6
+memories, full load               38.655 mW (estimate)               P6
+memories, typical load            10.484 mW (estimate)               P6
+memories, idle                    1.605 mW (estimate)                P6
+sign-off power, full load         68.704 mW (estimate)               P6
+of which memories                 56.140 mW (estimate)               P6
+static drop VDD, full load        0.612% (4.28 mV)          0.8%     P6
+static drop VSS, full load        0.733% (5.13 mV)          0.8%     P6
+================================  ========================  =======  ====
+
+The worst point of both rails in the partition is a bank clock buffer
+(``bank_clock_buffer_2``).
+
+Cluster
+-------
+
+================================  ========================  =======  ====
+figure                            value                     limit    run
+================================  ========================  =======  ====
+standard cells, full load         67.002 mW                          C11
+of which the top's own cells      5.545 mW                           C11
+standard cells, typical load      18.747 mW                          C11
+of which the top's own cells      5.525 mW                           C11
+standard cells, idle              7.480 mW                           C11
+of which the top's own cells      5.496 mW                           C11
+typical load over full load       28.0%                     45%      C11
+idle over full load               11.2%                     15%      C11
+memories, full load               194.229 mW (estimate)              C11
+memories, typical load            52.912 mW (estimate)               C11
+memories, idle                    14.934 mW (estimate)               C11
+sign-off power, full load         555.157 mW (estimate)              C11
+of which the partitions           549.632 mW (estimate)              C11
+static drop VDD, full load        0.828% (5.79 mV)          1.6%     C11
+static drop VSS, full load        0.921% (6.44 mV)          1.6%     C11
+================================  ========================  =======  ====
+
+The top's own cells draw nearly the same power in every run and set most
+of the idle ratio. Most of it is in the clock network, 4.51 mW at full
+load in the sign-off report. The worst drop of each rail lies at a clock
+leaf buffer of the trunk in the channel (464.6, 150.4 um on VDD and 735.4,
+149.6 um on VSS), not at the partition copies.
+
+Summed drop
+-----------
+
+The drops of the two levels add, because every partition copy hangs from
+the top's grid. Each level's drop is scaled to 1.25 times its full load and
+the two are summed for each rail.
+
+====  =========  =======  ===================  =====  ======  ========
+rail  partition  cluster  sum at 1.25 x load   limit  margin  runs
+====  =========  =======  ===================  =====  ======  ========
+VDD   0.6121%    0.8279%  1.8000%              3%     1.20%   P6, C11
+VSS   0.7333%    0.9206%  2.0673%              3%     0.93%   P6, C11
+====  =========  =======  ===================  =====  ======  ========
+
+The margin is in points of the supply. The specification shares the 3%
+limit as 0.8% for the partition and 1.6% for the top, both at full load,
+which is 2.4% in all and 3% at 1.25 times full load.
+
+What the figures rest on
+------------------------
+
+- Standard-cell power is taken at the typical corner from the final
+  netlist and its extracted wires, with the activity of the testbench's
+  ``workload``, ``typical`` and ``idle`` runs. The full load is the
+  ``workload`` run, in which every window runs to its iteration cap. Every
+  pin was annotated in every run. Memories are left out of both sides of
+  each ratio.
+- The memories have typical-only views. Their figures in the power-ratio
+  check are the views' own, and the sign-off power adds the
+  specification's access power for each instance, 1.5 mW for each
+  ``fakeregfile_128x64`` and 1.0 mW for the ``fakeram7_256x32``. Every
+  figure that includes the memories is therefore an estimate.
+- In the cluster's sign-off power and drop analysis, each partition copy
+  draws the partition's own full-load figure of 68.704 mW, which runs P5
+  and P6 both gave. In the cluster bench's ``workload`` run each copy's
+  cells draw only 7.6 to 7.8 mW, against 12.680 mW in the partition's own
+  run, so the analysis takes the partition's figure.
+- The drop is static, at the typical corner and a 0.70 V supply, at each
+  level's full-load power. The cluster is fed at the bump points of
+  ``signoff/bpd_cluster.bumps.toml``, 39 bumps a rail on a 50 um
+  checkerboard.
+- The cluster's drop depends on the partition LEF's supply pins. The drop
+  analysis joins each pin shape to the top's grid at one point, so the LEF
+  lists each M6 supply strap as 13 abutting pieces of about 10.55 um, close
+  to one pitch of the top's M7 straps (10.8 um). With whole straps the same
+  layout read 3.88% (VDD) and 3.71% (VSS) in run C10, all of it under the
+  straps' middles. Neither model spreads the current exactly as the
+  partition's cells draw it, so the cluster's drop is an estimate.
+- The split pins stand for real current paths only where a via stack joins
+  each piece to an M7 strap. The grid-via count (``make grid-vias``) finds
+  a V6 array at all 5,200 of the 5,200 crossings of an M7 strap with a
+  copy's M6 supply straps (runs C11 and C12). In the odd copies, two
+  crossings of each strap fall on a boundary between pieces, so 26 pieces
+  a rail share their crossing with a neighbour.
+
+Running the checks
+------------------
+
+``make power-ratio-bpd_partition power-ratio-bpd_cluster`` simulates the
+three runs on the final layouts and writes
+``build/power/NAME/power_ratio.json``. ``make ir-sum`` reads both levels'
+sign-off reports, ``build/signoff/NAME/report.json``, with the drop logs
+beside them, and prints the summed table. It fails unless each level's
+drop was solved at that level's full-load power.
