@@ -37,12 +37,15 @@ Verification
   test (``test_merger_order`` in ``+test=basic``) in which partition 7 and
   partitions below the last one served request in the same cycle. Other
   meets are checked only where the cases happen to make them.
-- The partition bench counts every macro's reads and writes in each window
-  against the specification's Memory accesses section, so enables that
-  stay high outside the schedule fail it. It attaches a counter to each
-  macro model and has not run on the gate-level netlists. The partition's
-  draw of mutants has no survivor (run P7 function checks: 30 of 30 and 20
-  of 20).
+- The partition bench does not count the macros' accesses per window
+  against the specification's Memory accesses section. A first version
+  attached a counter to each macro model with ``bind``, which sign-off's
+  design check refuses as reaching inside the design. Two partition
+  mutants therefore survive: the posterior banks read in iteration 1 (power
+  only) and the read-only pass's write gate held open (writes that nothing
+  reads). Both were caught by that version (147 posterior reads against 75
+  in the first window of ``part_x_basic``, and 2,019 against 2,016 in
+  ``part_workload``).
 - Three control mutants of the cluster survive, and the draw's bar (14 of
   20) is met at 17 of 20. The ROUNDS counter's upper half (bit 4 stuck)
   first shows after 1,114,112 delivered rounds, over 10 million core
