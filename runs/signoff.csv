@@ -1,18 +1,18 @@
 name,figure,value
 bpd_cluster,bench_window_cycles,2175
-bpd_cluster,cell_area_um2,3757.09
+bpd_cluster,cell_area_um2,3785.42
 bpd_cluster,core_area_um2,132557
 bpd_cluster,die_area_um2,261705
 bpd_cluster,excepted_endpoints,392
 bpd_cluster,exceptions,14
-bpd_cluster,hold_slack_ns,0.003986
+bpd_cluster,hold_slack_ns,0.002942
 bpd_cluster,max_delays_ns,10.941
 bpd_cluster,period_ns,0.941
-bpd_cluster,power_mw,555.157
+bpd_cluster,power_mw,555.14
 bpd_cluster,setup_slack_ns,0
 bpd_cluster,synth_cells,15418
 bpd_cluster,timed_endpoints,24644
-bpd_cluster,wire_length_um,312398
+bpd_cluster,wire_length_um,319492
 bpd_partition,bench_iteration_cycles,81
 bpd_partition,bench_window_cycles,2109
 bpd_partition,cell_area_um2,7482.94

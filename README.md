@@ -67,18 +67,25 @@ sign-off command `signoff`, which is the project's sign-off.
 
     make ci              # the continuous-integration checks (the test command)
     make signoff         # both levels to GDS, sign-off of each, then the own checks
-    make final-bpd_cluster views-bpd_partition   # the hand-off views and layouts
-    make gatesim flat-timing layout-targets      # own checks on the final layouts
+    make release         # both levels with the release bars, after make signoff
+    make views           # the hand-off views of both levels
+    make views-check     # each view read back in a fresh session
+    make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
 
 The test command is `make ci`. Set `THREADS` to pin the thread count of the
 layout tools (8 by default): every layout stage's content stamp includes it,
 and runs repeat exactly only at a fixed count. The own checks take
-`CHECK_THREADS` instead.
+`CHECK_THREADS` instead. `make signoff` keeps each step's log and result in
+`build/signoff_steps/`.
 
-The hand-off views are in `build/bpd_partition/views/` (GDS, LEF, Liberty
-at SS, TT and FF, each written in a session of its own, netlist, SPEF and
-SDC) and `build/bpd_cluster/final/` (GDS with the partitions' layouts,
-DEF, netlist, SPEF; the SDC is `constraints/bpd_cluster/`).
+`make views` writes the hand-off set of each level to `build/NAME/views/`:
+the GDS (the cluster's with the eight partition copies), the LEF abstract,
+Liberty models at SS, TT and FF, each written in a session of its own, the
+final netlist, the SPEF of the kit's one extraction corner and the SDC of
+each mode. The SDC files source the sign-off command's helper
+`/opt/signoff/sdc.tcl` for their port budgets. `doc/integration.rst` tells
+how to place the cluster and read its views, and `doc/power_ir.rst` gives
+its power and drop.
 
 ## Open items
 
