@@ -218,3 +218,14 @@ that measures them has run.
      - 0 (sign-off drc)
      - 555.2 mW, drop 0.83% / 0.92%
      - ``2026-12-24-both-levels-pass.rst``
+   * - C12
+     - b2371fe
+     - bpd_cluster
+     - syndrome pins inside the notch's edge, whole sign-off run: PASS
+     - 0.0 (latch)
+     - 0
+     - +2.9 (sign-off)
+     - 0
+     - 0 (router and sign-off drc)
+     - 555.1 mW, wire 319,492 um
+     - ``2026-12-24-closure.rst``

@@ -85,15 +85,37 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -
 }
 set port_mean [expr {[tcl::mathop::+ {*}[dict values $port_pins]] / double([dict size $port_pins])}]
 set early_gates [dict create]
-dict for {name arrival} $port_pins {
-    if {$arrival >= $port_mean - 30.0} continue
+proc note_early {name need} {
+    upvar early_gates early_gates
     set driver [net_driver_of [[[db_inst [file dirname $name]] findITerm CLK] getNet]]
-    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || $driver in [root_gates]} continue
+    if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || $driver in [root_gates]} return
     set gate [$driver getName]
-    if {![dict exists $early_gates $gate] || $arrival < [dict get $early_gates $gate]} { dict set early_gates $gate $arrival }
+    if {![dict exists $early_gates $gate] || $need > [dict get $early_gates $gate]} { dict set early_gates $gate $need }
 }
-puts [format "eco: %d clock pins over 65 ps of slew; %d port registers, mean arrival %.1f ps, %d early gates" \
-    [llength $far_pins] [dict size $port_pins] $port_mean [dict size $early_gates]]
+dict for {name arrival} $port_pins {
+    if {$arrival < $port_mean - 30.0} { note_early $name [expr {$port_mean - 30.0 - $arrival}] }
+}
+
+# Spine stages must also lie within 30 ps of their partition's registers
+# The partition's port budgets allow 60 ps between the two levels' trees. A
+# gate whose far registers moved beside it in the first round clocks them
+# early (run C12: u_syn_tap0's round counter 73 ps ahead of u_part0), so
+# its clock gets buffers in the next round too.
+set spine_early 0
+foreach partition [get_cells -filter "ref_name == bpd_partition" u_part*] {
+    set index [string range [get_full_name $partition] 6 end]
+    set inside [expr {[get_property [get_pins u_part$index/core_clk] arrival_max_rise] + $view_mid}]
+    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+        if {![regexp "^(u_syn_tap|u_cor_stage|u_reg_stage)$index\[./\]" [get_full_name $pin]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $inside - 30.0} {
+            note_early [get_full_name $pin] [expr {$inside - 30.0 - $arrival}]
+            incr spine_early
+        }
+    }
+}
+puts [format "eco: %d clock pins over 65 ps of slew; %d port registers, mean arrival %.1f ps; %d spine registers early;\
+    %d early gates" [llength $far_pins] [dict size $port_pins] $port_mean $spine_early [dict size $early_gates]]
 
 # Note every cell's master and place
 set before [dict create]
@@ -128,9 +150,9 @@ foreach pin $far_pins {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pin -buffer_name clock_leaf -net_name clock_leaf_net \
         -location [list [expr {$x / $units}] [expr {$y / $units}]]
 }
-dict for {gate arrival} $early_gates {
-    set count [expr {int(ceil(($port_mean - 30.0 - $arrival) / 25.0))}]
-    puts [format "eco: %s earliest port register at %.1f ps, %d buffers on its clock" $gate $arrival $count]
+dict for {gate need} $early_gates {
+    set count [expr {int(ceil($need / 25.0))}]
+    puts [format "eco: %s registers %.1f ps early, %d buffers on its clock" $gate $need $count]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins [string map {\\ {}} $gate]/CLK] -buffer_name clock_late \
             -net_name clock_late_net
