@@ -35,6 +35,7 @@
   "bench": {
     "top": "bpd_partition_tb",
     "files": [
+      "tb/bpd_access_pkg.sv",
       "tb/models/fakeregfile_128x64.v",
       "tb/models/fakeram7_256x32.v",
       "tb/models/ICGx1_ASAP7_75t_R.v",

@@ -37,15 +37,14 @@ Verification
   test (``test_merger_order`` in ``+test=basic``) in which partition 7 and
   partitions below the last one served request in the same cycle. Other
   meets are checked only where the cases happen to make them.
-- The partition bench does not count the macros' accesses per window
-  against the specification's Memory accesses section. A first version
-  attached a counter to each macro model with ``bind``, which sign-off's
-  design check refuses as reaching inside the design. Two partition
-  mutants therefore survive: the posterior banks read in iteration 1 (power
-  only) and the read-only pass's write gate held open (writes that nothing
-  reads). Both were caught by that version (147 posterior reads against 75
-  in the first window of ``part_x_basic``, and 2,019 against 2,016 in
-  ``part_workload``).
+- The partition bench counts every macro's reads and writes in each window
+  against the specification's Memory accesses section, so an enable that
+  stays high outside the schedule fails it. The counters sit in the macro
+  models, which count into a package of the bench only where that package
+  is compiled ahead of them (the partition's bench, its gate-level runs and
+  the power runs); the cluster's bench and the own gate-level benches use
+  the plain models and do not count. The partition's mutant draw has no
+  survivor (30 of 30 and 20 of 20).
 - Three control mutants of the cluster survive, and the draw's bar (14 of
   20) is met at 17 of 20. The ROUNDS counter's upper half (bit 4 stuck)
   first shows after 1,114,112 delivered rounds, over 10 million core

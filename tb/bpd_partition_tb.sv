@@ -125,6 +125,18 @@ module bpd_partition_tb;
   longint      progress_cycle = 0;
   int          pass_offset = -1;
 
+  // access accounting, one window per correction packet
+  int          access_window = 0;
+  bit          access_open = 1'b0;
+  bit          last_cor_valid = 1'b0;
+  int          cap_now = 28;
+  int          cap_first = 28;
+  int          cap_boundary = 28;
+  int          base_reads [bpd_access::MACROS];
+  int          base_writes [bpd_access::MACROS];
+  int          expect_reads [bpd_access::MACROS];
+  int          expect_writes [bpd_access::MACROS];
+
   // clock generator
   task automatic start_clock();
     t_high  = $rtoi(period_ns * 500.0) / 1000.0;
@@ -159,7 +171,9 @@ module bpd_partition_tb;
     if (core_rst_n && !armed && reset_edges >= 8) begin
       armed = 1'b1;
       release_cycle = cycle;
+      check_counters();
     end
+    if (!core_rst_n) access_restart();
     if (reg_pending && was_open) reg_age++;
 
     en = clk_req | syn_valid | reg_valid | !core_rst_n | (release_hold > 0);
@@ -171,6 +185,7 @@ module bpd_partition_tb;
     syn_fire = gate_open && core_rst_n && syn_valid && syn_ready;
     cor_fire = gate_open && core_rst_n && armed && cor_valid && cor_ready;
     reg_fire = gate_open && core_rst_n && reg_valid;
+    if (reg_fire && reg_write && reg_addr == REG_CAP) cap_now = clamp_cap(reg_wdata[4:0]);
 
     if (armed) begin
       // outputs known after reset
@@ -235,6 +250,14 @@ module bpd_partition_tb;
     last_reg_fire = armed && reg_fire;
     last_cor_wait = armed && core_rst_n && cor_valid === 1'b1 && !cor_fire;
     last_cor_beat = {cor_last, cor_data};
+
+    // close the window's count as its packet appears, between its last access and the next window's first
+    if (core_rst_n && !access_open && access_seen()) begin
+      access_open = 1'b1;
+      cap_first = cap_now;
+    end
+    if (armed && core_rst_n && cor_valid === 1'b1 && !last_cor_valid) window_accesses();
+    last_cor_valid = core_rst_n && cor_valid === 1'b1;
     was_open = gate_open;
     if (gate_open) begin
       closed_cycles = 0;
@@ -244,6 +267,131 @@ module bpd_partition_tb;
     end
     if (syn_fire) progress_cycle = cycle;
   end
+
+  // Every bank and the store must have exactly one counting model. None means that the access package
+  // was compiled after the macro models, which then leave counting out.
+  task automatic check_counters();
+    for (int i = 0; i < bpd_access::MACROS; i++)
+      if (bpd_access::placed[i] != 1)
+        halt($sformatf("%0d counting models for %s, expected 1", bpd_access::placed[i], bpd_access::LABEL[i]));
+  endtask
+
+  task automatic access_restart();
+    bpd_access::clear();
+    foreach (base_reads[i]) begin
+      base_reads[i] = 0;
+      base_writes[i] = 0;
+    end
+    access_window = 0;
+    access_open = 1'b0;
+    last_cor_valid = 1'b0;
+    cap_now = 28;
+    cap_first = 28;
+    cap_boundary = 28;
+  endtask
+
+  function automatic int clamp_cap(input logic [4:0] value);
+    if (value == 0) return 1;
+    if (value > 28) return 28;
+    return value;
+  endfunction
+
+  function automatic bit access_seen();
+    for (int i = 0; i < bpd_access::MACROS; i++)
+      if (bpd_access::reads[i] != base_reads[i] || bpd_access::writes[i] != base_writes[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Expected accesses of one window. A stop before the cap lets rows 0 to 2 of the next pass run,
+  // and the column that completes at row 2 is a right-block column for X and a left-block one for Z.
+  task automatic expected_accesses(input int cap, input int iterations, input bit first, input bit zero_result);
+    bit early, early_writes;
+    int passes, m1_rows;
+    early = iterations < cap;
+    early_writes = iterations + 2 <= cap;
+    passes = early ? iterations + 1 : cap;
+    m1_rows = first ? 72 : 60;
+    for (int k = 0; k < 6; k++) begin
+      expect_reads[k] = 72 * iterations + 3 * early;
+      expect_writes[k] = 72 * passes + int'(early_writes && ((k >= 3) == (code_type == 1'b0)));
+    end
+    expect_reads[6] = 60 * iterations + 3 * early;
+    expect_writes[6] = 60 * passes;
+    expect_reads[7] = m1_rows * iterations + 3 * (first && early);
+    expect_writes[7] = m1_rows * passes + 3 * (first && early_writes);
+    for (int q = 8; q < 11; q++) begin
+      expect_reads[q] = 72 * (passes - 1) + 3 * early_writes;
+      expect_writes[q] = 72 * passes + 3 * early_writes;
+    end
+    expect_reads[bpd_access::STORE] = zero_result ? 0 : 8;
+    expect_writes[bpd_access::STORE] = 8 * passes;
+  endtask
+
+  // compare the accesses since the last packet with the window whose packet starts now
+  task automatic window_accesses();
+    logic [63:0] header;
+    int cap, iterations, got_reads, got_writes;
+    int post_reads = 0, post_writes = 0, message_reads = 0, message_writes = 0;
+    bit first, zero_result, bad = 1'b0;
+    header = cor_data;
+    iterations = int'(header[31:24]);
+    first = access_window == 0;
+
+    // A window copies CAP at its start, somewhere between the last packet and its first access. Take the
+    // value at the last packet, or at the first access after a reset, so avoid CAP writes in that gap.
+    cap = first ? cap_first : cap_boundary;
+
+    // with both priors above 0 only the all-zero decision d(0) has weight 0
+    zero_result = header[4] && header[55:36] == 20'd0;
+    expected_accesses(cap, iterations, first, zero_result);
+
+    for (int i = 0; i < bpd_access::MACROS; i++) begin
+      got_reads = bpd_access::reads[i] - base_reads[i];
+      got_writes = bpd_access::writes[i] - base_writes[i];
+      if (got_reads != expect_reads[i] || got_writes != expect_writes[i]) begin
+        fail($sformatf("case %s: window %0d (cap %0d, %0d iterations): %s took %0d reads and %0d writes, %s",
+                       case_name, access_window, cap, iterations, bpd_access::LABEL[i], got_reads, got_writes,
+                       $sformatf("expected %0d and %0d", expect_reads[i], expect_writes[i])));
+        bad = 1'b1;
+      end
+      if (bpd_access::unknown[i] != 0) begin
+        fail($sformatf("case %s: window %0d: %s saw %0d clock edges with an unknown enable", case_name,
+                       access_window, bpd_access::LABEL[i], bpd_access::unknown[i]));
+        bpd_access::unknown[i] = 0;
+        bad = 1'b1;
+      end
+      if (i < 8) begin
+        post_reads += got_reads;
+        post_writes += got_writes;
+      end else if (i < bpd_access::STORE) begin
+        message_reads += got_reads;
+        message_writes += got_writes;
+      end
+      base_reads[i] = bpd_access::reads[i];
+      base_writes[i] = bpd_access::writes[i];
+    end
+    if (!bad)
+      $display("case %s: window %0d accesses ok (reads/writes: posterior %0d/%0d, message %0d/%0d, store %0d/%0d)",
+               case_name, access_window, post_reads, post_writes, message_reads, message_writes,
+               expect_reads[bpd_access::STORE], expect_writes[bpd_access::STORE]);
+    access_window++;
+    access_open = 1'b0;
+    cap_boundary = cap_now;
+  endtask
+
+  // no macro access outside a window
+  task automatic check_quiet(input string what);
+    for (int i = 0; i < bpd_access::MACROS; i++) begin
+      if (bpd_access::reads[i] != base_reads[i] || bpd_access::writes[i] != base_writes[i])
+        fail($sformatf("%s: %s took %0d reads and %0d writes outside a window", what, bpd_access::LABEL[i],
+                       bpd_access::reads[i] - base_reads[i], bpd_access::writes[i] - base_writes[i]));
+      if (bpd_access::unknown[i] != 0)
+        fail($sformatf("%s: %s saw %0d clock edges with an unknown enable", what, bpd_access::LABEL[i],
+                       bpd_access::unknown[i]));
+    end
+    if (bpd_access::strays != 0)
+      fail($sformatf("%s: %0d accesses to a macro of no known bank", what, bpd_access::strays));
+  endtask
 
   // compare one received packet with the case
   task automatic packet_done(input int beats);
@@ -528,6 +676,7 @@ module bpd_partition_tb;
     syn_run = 1'b0;
     if (syn_next != n_rounds)
       fail($sformatf("case %s: %0d of %0d rounds taken", name, syn_next, n_rounds));
+    check_quiet($sformatf("case %s", name));
   endtask
 
   // runs
@@ -953,6 +1102,7 @@ module bpd_partition_tb;
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     ticks(20);
+    check_quiet($sformatf("end of test %s", test_name));
     bench_done();
   end
 

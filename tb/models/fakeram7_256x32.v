@@ -22,4 +22,16 @@ module fakeram7_256x32 (
         end
     end
 
+`ifdef BPD_ACCESS_COUNT
+    // count reads and writes for the partition bench
+    int access_index = -1;
+    initial access_index = bpd_access::place($sformatf("%m"));
+
+    // An unknown write enable with the chip enabled counts as unknown.
+    always @(posedge clk) begin
+        if (ce_in === 1'b1 && $isunknown(we_in)) bpd_access::note(access_index, 1'b0, 1'bx);
+        else bpd_access::note(access_index, we_in === 1'b1, ce_in);
+    end
+`endif
+
 endmodule

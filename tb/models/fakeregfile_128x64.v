@@ -28,4 +28,12 @@ module fakeregfile_128x64 (
         end
     end
 
+`ifdef BPD_ACCESS_COUNT
+    // count reads and writes for the partition bench
+    int access_index = -1;
+    initial access_index = bpd_access::place($sformatf("%m"));
+    always @(posedge rclk) bpd_access::note(access_index, 1'b0, ren_in);
+    always @(posedge wclk) bpd_access::note(access_index, 1'b1, wen_in);
+`endif
+
 endmodule
