@@ -161,6 +161,26 @@ dict for {gate need} $early_gates {
 repair_design
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
+
+# Give the port inputs' hold paths a buffer more where less than 25 ps is left
+# Their budgets count from a reference register that this timer and
+# sign-off choose apart, which moved one such path by 11 ps (run R3:
+# m_axis_cor_tready to u_merger.u_output.spare_valid at -0.6 ps, FF).
+set port_holds 0
+foreach end [find_timing_paths -path_delay min -from $data_inputs -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max 25] {
+    set pin [get_property $end endpoint]
+    if {[get_property $pin is_port]} continue
+    lassign [[db_inst [get_full_name [$pin instance]]] getLocation] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name port_hold -net_name port_hold_net \
+        -location [list [expr {$x / $units}] [expr {$y / $units}]]
+    incr port_holds
+}
+puts "eco: $port_holds port input paths under 25 ps of hold get a buffer"
+if {$port_holds} {
+    repair_timing -setup -setup_margin 15
+    repair_timing -hold -hold_margin 10
+}
 detailed_placement
 global_connect
 
