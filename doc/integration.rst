@@ -10,8 +10,8 @@ The ports' protocols and the registers are given in the Foamflower-BPD
 interface, and the design in the Foamflower-BPD specification.
 
 Measured figures name the run that gave them. Pin places are those of the
-current floorplan script, which run C12 is the first to use. The other
-layout figures are from run C11.
+current floorplan script. The other layout figures are from the clean
+sign-off run R3.
 
 Outline
 -------
@@ -146,9 +146,9 @@ stopped while the cluster is idle. The constraints allow 28 ps of setup and
 cells and wires. Your clock's jitter and the skew at the cluster's pin must
 fit in that uncertainty.
 
-Inside the cluster, ``core_clk`` reaches the top's registers 859.3 to
-920.4 ps after the pin at SS and 473.0 to 508.2 ps at FF, and
-``ring_clk`` 175.1 to 182.1 ps at SS and 97.1 to 100.8 ps at FF (run C11).
+Inside the cluster, ``core_clk`` reaches the top's registers 870.9 to
+959.4 ps after the pin at SS and 485.5 to 527.2 ps at FF, and
+``ring_clk`` 168.9 to 176.3 ps at SS and 88.5 to 94.7 ps at FF (run R3).
 
 =================  ====================================  =========================
 reset              minimum low time                      at the specified clocks
@@ -243,21 +243,21 @@ two clocks. The partition's seven chains hold 1,243 or 1,244 flops each.
 
 Every scan flop shifts through its inverting output, so a chain can invert
 what it carries. The table gives each chain's length in shift cycles as run
-C11 stitched and simulated it. A new placement changes the lengths, and a
+R3 stitched and simulated it. A new placement changes the lengths, and a
 new repair can change the inversion. Take them from the scan shift
 simulation of the build you receive.
 
 =====  ==============  =============  =================  ==========
 chain  shift cycles    top registers  lockup latches     inverting
 =====  ==============  =============  =================  ==========
-0      9,543           837            4                  yes
-1      9,380           674            2                  no
-2      9,420           714            2                  no
-3      9,695           989            2                  yes
-4      8,969           263            2                  yes
-5      9,414           708            2                  no
-6      9,311           605            2                  yes
-7      9,239           533            2                  yes
+0      9,529           823            4                  yes
+1      9,352           646            2                  no
+2      9,436           730            2                  no
+3      9,740           1,034          2                  no
+4      8,944           238            2                  no
+5      9,429           723            2                  yes
+6      9,282           576            2                  no
+7      9,259           553            2                  yes
 =====  ==============  =============  =================  ==========
 
 Lockup latches add no shift cycle. To shift, follow these steps:
@@ -272,8 +272,8 @@ Lockup latches add no shift cycle. To shift, follow these steps:
    every chain by one place.
 5. Read ``scan_out`` before each rising edge. The bit sent into chain k
    appears at ``scan_out[k]`` after the chain's number of shift cycles,
-   inverted on an inverting chain. Loading every chain took 9,695 cycles
-   in run C11.
+   inverted on an inverting chain. Loading every chain took 9,740 cycles
+   in run R3.
 
 ``scan_out`` follows the last flop of its chain, which has no reset, so it
 is unknown until the first shift. The scan shift simulation
@@ -284,8 +284,8 @@ Power and bumps
 ---------------
 
 The cluster has a single domain, ``CORE``, on VDD and VSS. At full load
-the sign-off power analysis gives 555.2 mW at the typical corner (run
-C11), of which 549.6 mW is the eight partitions. The figures, their ratios
+the sign-off power analysis gives 555.1 mW at the typical corner (run
+R3), of which 549.6 mW is the eight partitions. The figures, their ratios
 and the static drop are in the power and IR drop guide.
 
 The static drop was solved with bumps on a 50 um grid over the whole L,
@@ -311,9 +311,8 @@ layout files are also in ``build/bpd_cluster/final/`` after
 
 .. note::
 
-   The partition's views were written for run P6. The cluster's set is
-   new, and no recorded run has built it yet. Until ``make views`` has run
-   on your build, take the cluster's GDS, DEF, netlist and SPEF from
+   ``make views`` is not part of ``make signoff``. Until it has run on
+   your build, take the cluster's GDS, DEF, netlist and SPEF from
    ``build/bpd_cluster/final/`` and its constraints from
    ``constraints/bpd_cluster/``.
 
@@ -393,19 +392,17 @@ Known limitations
   both are estimates.
 - The cluster's drop figure rests on the partition's LEF splitting its
   supply pins. With whole straps the same layout read 3.88% (VDD) and
-  3.71% (VSS) in run C10, against 0.83% and 0.92% with the split pins in
-  run C11. The split pins need a via stack at every M7 crossing of every
+  3.71% (VSS) in run C10, against 0.84% and 0.90% with the split pins in
+  run R3. The split pins need a via stack at every M7 crossing of every
   copy's M6 straps, and the grid-via count finds all 5,200.
-- The flat timing check judges only paths that neither start nor end at a
-  port. In run C11 one port path misses by 3.0 ps at SS in mission mode in
-  a flat session, whose mean clock arrival takes in the partitions'
-  registers. The cluster's own sign-off, which counts from the top's
-  registers alone, passes the same paths.
-- The scan lockup latches borrow time in mission mode and show as 0.0 ps
-  of setup slack. No mission-mode path goes through them.
+- Hold across the two levels is thin at FF: flat timing, which reads both
+  netlists with each copy's parasitics, finds +2.0 ps (run R3).
+- The scan lockup latches at the chain outputs borrow 31 to 44 ps in
+  mission mode at SS (run R3) and show as 0.0 ps of setup slack at the
+  top. The worst setup slack of paths into flops is +31.4 ps.
 - The scan shift simulation runs without timing, and no capture pattern
   has been run. Shift timing rests on the sign-off's shift mode. The top's
-  chains are unequal (8,969 to 9,695 cycles in run C11), because the
+  chains are unequal (8,944 to 9,740 cycles in run R3), because the
   top's registers go to the nearest partition's chain.
 - A ring access completes within the specified 20 ``core_clk`` cycles plus
   two ``ring_clk`` cycles with about one core cycle to spare (18.9 core

@@ -76,14 +76,17 @@ Verification
 - After stitching, each scan output follows the last flop of its chain,
   which has no reset, so it is unknown until the first shift; the reset
   simulation reports this and does not fail on it.
-- The top's chains are unequal: 263 to 989 top registers each, 8,969 to
-  9,695 shift cycles, because the hub's registers are dealt out evenly and
+- The top's chains are unequal: 238 to 1,034 top registers each, 8,944 to
+  9,740 shift cycles (run R3), because the hub's registers are dealt out evenly and
   the rest go to the nearest partition.
 - Flat timing judges every path, ports included, with the port budgets
   counted from the mean clock arrival of the top's own registers, as the
   top's sign-off counts them. It looks at each violating endpoint's worst
   path only. Its lockup-latch borrowing comes from the flat session, not
-  from the top's own timing context.
+  from the top's own timing context. Hold across the levels is thin at FF:
+  +2.0 ps in run R3. The top's own sign-off failed one port input path
+  there by 0.6 ps in R3; after the repair change it reads +14.4 ps (run
+  C14, slack check).
 - The partition's utilization is judged at the floorplan (52.3% against
   53%), as the specification sizes the core; the routed partition stands
   at 58.4% with the clock tree, hold buffers and repairs.

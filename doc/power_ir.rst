@@ -1,13 +1,16 @@
 Power and IR drop
 =================
 
-The cluster draws 555.2 mW at full load at the typical corner, and the
+The cluster draws 555.1 mW at full load at the typical corner, and the
 eight partitions draw all but 5.5 mW of it. Within a partition, the twelve
 memories take most of the power and the standard cells the rest. Both
 levels meet the power ratios and the summed static drop of the Foamflower-BPD
 specification.
 
-Each level has one table below, with the run that gave each figure. The
+Each level has one table below, with the run that gave each figure. Run
+R3 is the clean sign-off run of commit f025bf8; the cluster's later repair
+change (run C14) adds 44 hold buffers and has not had its power and drop
+measured again. The
 standard-cell and memory figures come from the power-ratio check, which ran
 on the same layouts as those runs. The totals and the drop come from each
 level's sign-off report.
@@ -18,18 +21,18 @@ Partition
 ================================  ========================  =======  ====
 figure                            value                     limit    run
 ================================  ========================  =======  ====
-standard cells, full load         12.680 mW                          P6
-standard cells, typical load      3.054 mW                           P6
-standard cells, idle              0.374 mW                           P6
-typical load over full load       24.1%                     45%      P6
-idle over full load               3.0%                      15%      P6
-memories, full load               38.655 mW (estimate)               P6
-memories, typical load            10.484 mW (estimate)               P6
-memories, idle                    1.605 mW (estimate)                P6
-sign-off power, full load         68.704 mW (estimate)               P6
-of which memories                 56.140 mW (estimate)               P6
-static drop VDD, full load        0.612% (4.28 mV)          0.8%     P6
-static drop VSS, full load        0.733% (5.13 mV)          0.8%     P6
+standard cells, full load         12.680 mW                          R3
+standard cells, typical load      3.054 mW                           R3
+standard cells, idle              0.374 mW                           R3
+typical load over full load       24.1%                     45%      R3
+idle over full load               3.0%                      15%      R3
+memories, full load               38.655 mW (estimate)               R3
+memories, typical load            10.484 mW (estimate)               R3
+memories, idle                    1.605 mW (estimate)                R3
+sign-off power, full load         68.704 mW (estimate)               R3
+of which memories                 56.140 mW (estimate)               R3
+static drop VDD, full load        0.612% (4.28 mV)          0.8%     R3
+static drop VSS, full load        0.733% (5.13 mV)          0.8%     R3
 ================================  ========================  =======  ====
 
 The worst point of both rails in the partition is a bank clock buffer
@@ -41,28 +44,27 @@ Cluster
 ================================  ========================  =======  ====
 figure                            value                     limit    run
 ================================  ========================  =======  ====
-standard cells, full load         67.002 mW                          C11
-of which the top's own cells      5.545 mW                           C11
-standard cells, typical load      18.747 mW                          C11
-of which the top's own cells      5.525 mW                           C11
-standard cells, idle              7.480 mW                           C11
-of which the top's own cells      5.496 mW                           C11
-typical load over full load       28.0%                     45%      C11
-idle over full load               11.2%                     15%      C11
-memories, full load               194.229 mW (estimate)              C11
-memories, typical load            52.912 mW (estimate)               C11
-memories, idle                    14.934 mW (estimate)               C11
-sign-off power, full load         555.157 mW (estimate)              C11
-of which the partitions           549.632 mW (estimate)              C11
-static drop VDD, full load        0.828% (5.79 mV)          1.6%     C11
-static drop VSS, full load        0.921% (6.44 mV)          1.6%     C11
+standard cells, full load         66.985 mW                          R3
+of which the top's own cells      5.528 mW                           R3
+standard cells, typical load      18.733 mW                          R3
+of which the top's own cells      5.511 mW                           R3
+standard cells, idle              7.467 mW                           R3
+of which the top's own cells      5.482 mW                           R3
+typical load over full load       28.0%                     45%      R3
+idle over full load               11.1%                     15%      R3
+memories, full load               194.229 mW (estimate)              R3
+memories, typical load            52.912 mW (estimate)               R3
+memories, idle                    14.934 mW (estimate)               R3
+sign-off power, full load         555.142 mW (estimate)              R3
+of which the partitions           549.632 mW (estimate)              R3
+static drop VDD, full load        0.840% (5.88 mV)          1.6%     R3
+static drop VSS, full load        0.896% (6.28 mV)          1.6%     R3
 ================================  ========================  =======  ====
 
 The top's own cells draw nearly the same power in every run and set most
-of the idle ratio. Most of it is in the clock network, 4.51 mW at full
-load in the sign-off report. The worst drop of each rail lies at a clock
-leaf buffer of the trunk in the channel (464.6, 150.4 um on VDD and 735.4,
-149.6 um on VSS), not at the partition copies.
+of the idle ratio; most of it is in the clock network. The worst drop of
+each rail lies at a clock leaf buffer of the trunk in the channel (668.1,
+149.3 um on VDD and 734.0, 150.7 um on VSS), not at the partition copies.
 
 Summed drop
 -----------
@@ -74,8 +76,8 @@ the two are summed for each rail.
 ====  =========  =======  ===================  =====  ======  ========
 rail  partition  cluster  sum at 1.25 x load   limit  margin  runs
 ====  =========  =======  ===================  =====  ======  ========
-VDD   0.6121%    0.8279%  1.8000%              3%     1.20%   P6, C11
-VSS   0.7333%    0.9206%  2.0673%              3%     0.93%   P6, C11
+VDD   0.6121%    0.8401%  1.8154%              3%     1.18%   R3
+VSS   0.7333%    0.8964%  2.0372%              3%     0.96%   R3
 ====  =========  =======  ===================  =====  ======  ========
 
 The margin is in points of the supply. The specification shares the 3%
@@ -115,7 +117,7 @@ What the figures rest on
 - The split pins stand for real current paths only where a via stack joins
   each piece to an M7 strap. The grid-via count (``make grid-vias``) finds
   a V6 array at all 5,200 of the 5,200 crossings of an M7 strap with a
-  copy's M6 supply straps (runs C11 and C12). In the odd copies, two
+  copy's M6 supply straps (runs C11, C12 and R3). In the odd copies, two
   crossings of each strap fall on a boundary between pieces, so 26 pieces
   a rail share their crossing with a neighbour.
 

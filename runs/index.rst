@@ -229,3 +229,36 @@ that measures them has run.
      - 0 (router and sign-off drc)
      - 555.1 mW, wire 319,492 um
      - ``2026-12-24-closure.rst``
+   * - R1
+     - 5f50e82
+     - both
+     - clean make signoff: partition PASS (29 checks), layout targets FAIL (spine stages 73.3 ps), stopped
+     - +39.9 / 0.0
+     - 0
+     - +9.3 / not judged
+     - 0
+     - 0
+     - spine stages 73.3 ps against 60
+     - ``2026-12-24-closure.rst``
+   * - R3
+     - f025bf8
+     - both
+     - clean make signoff: partition PASS (29 checks), cluster FAIL (slack: hold -0.6 ps at one port path, FF), every own check passed
+     - +39.9 / 0.0 (latch)
+     - 0
+     - +9.3 / -0.6
+     - 0
+     - 0 (router and sign-off drc)
+     - partition 68.7 mW, cluster 555.1 mW, drop 0.84% / 0.90%
+     - ``2026-12-24-closure.rst``
+   * - C14
+     - a8c6ee8
+     - bpd_cluster
+     - port input hold buffers; sign-off slack and electrical checks: PASS
+     - 0.0 (latch)
+     - 0
+     - +14.4 (sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - ``2026-12-24-closure.rst``

@@ -10,38 +10,49 @@ holds the register-ring node and gates each partition's clock.
 
 ![final cluster layout](doc/images/bpd_cluster_final.png)
 
-**Status: both levels pass sign-off; one clean `make signoff` is still to
-run.** The partition's whole sign-off run P6 and the cluster's C11 both
-gave SIGNOFF PASS, on the layouts that `make` builds from this checkout,
-and every own check passed on the same build. Those runs were started
-stage by stage on a kept build folder, so the single `make signoff` from a
-clean checkout that declares the design signed off has not been run. The
-RTL is frozen at commit bd9cc07. Every figure names the run that made it;
-see `runs/`.
+**Status: not yet signed off.** The clean `make signoff` run R3 (commit
+f025bf8, 2 h 3 min) gave SIGNOFF PASS for the partition, judged against
+the recorded figures, and every own check passed. The cluster's sign-off
+passed 29 checks and failed one: a port input hold path at FF missed by
+0.6 ps. The repair round now buffers such paths (commit a8c6ee8). On the
+rebuilt cluster, run C14, sign-off's slack check reads hold +14.4 ps;
+the whole cluster sign-off of C14 had not ended when this was written. A clean `make signoff` at the current commit, and the release
+bars (`make release`), are still to run, so release 1.0 is not declared.
+The RTL is frozen at commit bd9cc07. Every figure names the run that made
+it; see `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps; cluster: setup 0.0 ps (lockup time borrowing only), hold +4.0 ps (both sign-off) | P6, C11 |
-| flat timing, both levels | no negative slack off the ports | pass at SS and FF in both modes; hold +8.5 ps at FF; one port path, counted from a flat mean, at -3.0 ps | C11 |
+| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps; cluster: setup 0.0 ps (lockup time borrowing), hold -0.6 ps in R3 at one port path (FF), +14.4 ps after the repair change (sign-off) | R3, C14 |
+| cluster setup margin without the lockup latches, SS | no negative slack | flat timing, func: +31.4 ps into flops, +47.3 ps into macro pins, +81.7 ps into ports; shift: +4,660.6, +9,106.3 and +5,149.8 ps | R3 |
+| lockup latch borrowing, SS | within each latch's open phase | func: the 8 chain-output latches borrow 31.0 to 44.2 ps of 457 to 478 ps; the rest none; shift: none | R3 |
+| flat timing, both levels | no negative slack on any path, ports included | pass at SS and FF in both modes; hold +2.0 ps at FF, +25.3 ps at SS | R3 |
 | posterior loop | at most 10 cycles | 9 cycles | S1 |
-| iteration | at most 82 cycles | 81 cycles | P6 |
-| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 | P6 |
-| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | P6 |
-| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | C11 |
-| routing layers | partition M6, top M7, M8-M9 power | as stated; sign-off's routing and drc checks pass at both levels | P6, C11 |
-| SLVT share | at most 28% of cells | 20.4% (partition), 1.5% (cluster) | C11 |
-| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.2% (cluster) | C11 |
-| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | C11 |
-| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.80% (VDD) and 2.07% (VSS), from partition 0.61% / 0.73% and cluster 0.83% / 0.92% at full load | P6, C11 |
-| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,969 to 9,695 | C11 |
-| control outputs after reset | never unknown | pass at both levels | C11 |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS (28 checks); cluster: PASS (29 checks) | P6, C11 |
+| iteration | at most 82 cycles | 81 cycles | R3 |
+| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 | R3 |
+| size | partition about 38,000 cells, cluster about 320,000 (the specification's plan, corrected at first synthesis) | partition 38,156 cells synthesized (38,032 logic), 47,335 placed; top 15,418 synthesized (15,214 logic), 23,243 placed; 319,470 logic cells over both levels; 96 SRAMs (12 a partition) | R3 |
+| die area | partition at most 20,200 um2, cluster at most 264,000 um2 | 20,017 um2 (141.48 um square); 261,705 um2 (874.8 x 299.16 um box of the L) | R3 |
+| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | R3 |
+| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | R3 |
+| spine stages against their partition's registers | within 60 ps | 47.7 ps at SS, 30.5 ps at FF | R3 |
+| routing layers | partition M6, top M7, M8-M9 power | as stated; no router marker, and sign-off's routing and drc checks pass at both levels | R3 |
+| SLVT share | at most 28% of cells | 20.4% (partition), 1.1% (cluster) | R3 |
+| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.1% (cluster) | R3 |
+| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | R3 |
+| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.82% (VDD) and 2.04% (VSS), from partition 0.61% / 0.73% and cluster 0.84% / 0.90% at full load (summed by hand: the step did not run after the cluster failed) | R3 |
+| grid vias under the partitions' supply pins | one at every M7 crossing | 5,200 of 5,200 | R3 |
+| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,944 to 9,740 | R3 |
+| control outputs after reset | never unknown | pass at both levels | R3 |
+| mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R3 |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: FAIL (29 passed, slack failed by 0.6 ps) | R3 |
 
 Power ratios come from the final netlists with the testbench's `idle`,
-`typical` and `workload` runs, standard cells only. Own checks in the C11
-rows ran on the build that C11 judged, whose layout is C10's. Timing, power
-and drop that involve the memories rest on their typical-only views and the
-specification's per-access power, so they are estimates.
+`typical` and `workload` runs, standard cells only. Timing, power and drop
+that involve the memories rest on their typical-only views and the
+specification's per-access power, so they are estimates; see
+`doc/power_ir.rst`. Flat timing reads both final netlists with each
+partition copy's own parasitics, with the port budgets counted from the
+mean clock arrival of the top's own registers.
 
 ## Layout of the repository
 
@@ -89,11 +100,14 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. Next is one `make signoff` from a clean
-checkout, which rebuilds both levels and repeats these runs. The cluster's
-drop rests on the partition LEF's supply pins being written as pieces of
-one top M7 pitch; with whole straps the drop analysis joins them at their
-middles only and read 3.88% (run C10). Flat timing does not judge port
-paths, whose budgets count from a mean clock arrival that the partitions'
-registers move in a flat session. Weaknesses found so far are listed in
-`doc/known_issues.rst`.
+`signoff/pending` is empty. The clean run R3 failed the cluster's hold by
+0.6 ps at one port input path; the repair change that mends it has passed
+sign-off's slack and electrical checks (run C14) but no clean `make
+signoff` yet. The release bars have not been run on either level, so the
+planted faults have been seen to work only by hand, and release 1.0 is not
+declared. The cluster's drop rests on the partition LEF's supply pins being
+written as 13 pieces a strap, close to one top M7 pitch, with a via stack
+at every crossing; with whole straps the drop analysis joins them at their
+middles only and read 3.88% (run C10). Three control mutants of the cluster
+survive, with their reasons. These and the other weaknesses found so far
+are listed in `doc/known_issues.rst`.
