@@ -151,15 +151,15 @@ and not executed.
 Cluster registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ======  ====  ==============================================
-address  name    acc   function
-=======  ======  ====  ==============================================
-0        ID      R     0x42504401
-1        STATUS  R     bit 0 alignment lost; bits 15:8 partitions busy
-2        DROPPED R     syndrome packets dropped since core reset
-3        ROUNDS  R     syndrome packets delivered since core reset
-4        RESULTS R     correction packets sent since core reset
-=======  ======  ====  ==============================================
+=======  =======  ====  ==============================================
+address  name     acc   function
+=======  =======  ====  ==============================================
+0        ID       R     0x42504401
+1        STATUS   R     bit 0 alignment lost; bits 15:8 partitions busy
+2        DROPPED  R     syndrome packets dropped since core reset
+3        ROUNDS   R     syndrome packets delivered since core reset
+4        RESULTS  R     correction packets sent since core reset
+=======  =======  ====  ==============================================
 
 A write to a read-only address is accepted and ignored. A read of an
 address not listed returns 0.
@@ -220,29 +220,29 @@ runs never changes that window.
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
 
-=======  ============  ====  =========  =====================================
-address  name          acc   reset      function
-=======  ============  ====  =========  =====================================
-0        ID            R     0x42504450 fixed
-1        CONTROL       RW    1          bit 0 decode enable
-2        PRIOR         RW    0x00140014 bits 7:0 lambda_d, 23:16 lambda_m
-3        DECODE        RW    0x00000001 bits 2:0 OFFSET
-4        CAP           RW    28         bits 4:0 iteration cap N
-5        LEG_LENGTH    RW    8          bits 4:0
-6        SOLUTIONS     RW    1          bits 3:0
-7        STRENGTH      RW    0x00070408 bits 4:0 STRENGTH0, 12:8 BASE,
-                                        19:16 MASK
-8        SEED          RW    0x0000ACE1 bits 15:0
-16       WINDOWS       R     0          windows finished since reset
-17       LAST_ITER     R     0          iterations used by the last window
-18       LAST_CYCLES   R     0          last window, start to result ready
-19       ITER_CYCLES   R     0          last full iteration, first issue to
-                                        last posterior write, inclusive
-20       LAST_RESULT   R     0          bits 3:0 solutions, bit 4 solved,
-                                        bits 31:8 weight
-21       STATE         R     0          bit 0 window running, bits 3:2
-                                        rounds buffered
-=======  ============  ====  =========  =====================================
+=======  ============  ====  ==========  =====================================
+address  name          acc   reset       function
+=======  ============  ====  ==========  =====================================
+0        ID            R     0x42504450  fixed
+1        CONTROL       RW    1           bit 0 decode enable
+2        PRIOR         RW    0x00140014  bits 7:0 lambda_d, 23:16 lambda_m
+3        DECODE        RW    0x00000001  bits 2:0 OFFSET
+4        CAP           RW    28          bits 4:0 iteration cap N
+5        LEG_LENGTH    RW    8           bits 4:0
+6        SOLUTIONS     RW    1           bits 3:0
+7        STRENGTH      RW    0x00070408  bits 4:0 STRENGTH0, 12:8 BASE,
+                                         19:16 MASK
+8        SEED          RW    0x0000ACE1  bits 15:0
+16       WINDOWS       R     0           windows finished since reset
+17       LAST_ITER     R     0           iterations used by the last window
+18       LAST_CYCLES   R     0           last window, start to result ready
+19       ITER_CYCLES   R     0           last full iteration, first issue to
+                                         last posterior write, inclusive
+20       LAST_RESULT   R     0           bits 3:0 solutions, bit 4 solved,
+                                         bits 31:8 weight
+21       STATE         R     0           bit 0 window running, bits 3:2
+                                         rounds buffered
+=======  ============  ====  ==========  =====================================
 
 LAST_CYCLES is 16 bits and stays at 65,535 once reached, for example for a
 window whose result waits behind a stalled correction output. Every

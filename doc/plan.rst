@@ -104,7 +104,7 @@ Lambda (memory)    9-bit signed                clipped to +-162 (data) or
 B, M (posterior)   9-bit signed                never clips: B = Lambda + sum
                                                of at most 3 (2) messages
 nu (extrinsic)     10-bit signed               B - mu
-magnitude |nu|     6 bits                      min(|nu|, 63)
+magnitude \|nu|    6 bits                      min(\|nu|, 63)
 strength g         5-bit signed, gamma = g/16  -16 to 15
 weight             20 bits unsigned
 =================  ==========================  ==============================

@@ -54,14 +54,16 @@ from the top's own 5,187. The session now cuts the sign-off helper's
 register list to the top's registers before the constraints are read, and
 judges every path, ports included. On the C11 layout:
 
-====================  ===========================  ==========================
-session               setup WNS before, after      hold WNS before, after
-====================  ===========================  ==========================
-func SS               -3.0 (port, not judged), 0.0  37.0, 32.3
-func FF               192.2, 192.2                 8.5, 6.4
-shift SS              4,487.9, 4,487.9             37.0, 32.3
-shift FF              4,721.7, 4,721.7             8.5, 6.4
-====================  ===========================  ==========================
+========  =========================  ========================
+session   setup WNS (ps), before     hold WNS (ps), before
+          and after                  and after
+========  =========================  ========================
+func SS   -3.0 (a port path, not     37.0, 32.3
+          judged), 0.0
+func FF   192.2, 192.2               8.5, 6.4
+shift SS  4,487.9, 4,487.9           37.0, 32.3
+shift FF  4,721.7, 4,721.7           8.5, 6.4
+========  =========================  ========================
 
 The C11 endpoint ``m_axis_cor_tready`` to
 ``u_merger.u_output.spare_valid`` went from -3.0 ps to +16.1 ps (the top's
