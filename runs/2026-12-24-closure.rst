@@ -237,6 +237,14 @@ layout sign-off's slack and electrical checks pass (5.5 minutes)::
     PASS  slack        36 of 36 items passed, 325 s
     figures: period_ns=0.941 setup_slack_ns=0 hold_slack_ns=0.014448
 
+The own checks on the C14 build, run by hand: flat timing passes in all
+four sessions, with hold +9.4 ps at FF (2.0 in R3) and +37.0 ps at SS, and
+setup into flops +23.6 ps, into macro pins +47.3 ps and into ports
++80.1 ps at SS in functional mode; layout targets pass (spine stages
+47.9 ps at SS, 30.6 ps at FF, SLVT 1.24%); the grid-via count passes; scan
+shift and the reset simulation pass at both levels. The power ratios were
+not run again.
+
 The whole cluster sign-off of C14, at 12 cores, had not ended when this
 record was written.
 
@@ -248,4 +256,4 @@ Not run
   has not judged the planted faults; each was run by hand.
 - ``make views`` and ``make views-check`` on the R3 or C14 layouts; their
   figures come from the C12 layout.
-- The power-ratio simulations on the C14 layout.
+- The power-ratio simulations and the summed drop on the C14 layout.
