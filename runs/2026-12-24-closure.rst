@@ -245,8 +245,17 @@ setup into flops +23.6 ps, into macro pins +47.3 ps and into ports
 shift and the reset simulation pass at both levels. The power ratios were
 not run again.
 
-The whole cluster sign-off of C14, at 12 cores, had not ended when this
-record was written.
+The whole cluster sign-off of C14 then passed, in 53 minutes at 12 cores,
+with the record check judged against C12's figures::
+
+    PASS  drc          3 of 3 items passed, 3180 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bpd_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The summed drop, run by hand on C14's report and the partition's, gives
+1.8150% (VDD) and 2.0364% (VSS) against 3%. C14 ran on the kept build,
+not in a clean clone.
 
 Not run
 -------

@@ -254,7 +254,7 @@ that measures them has run.
    * - C14
      - a8c6ee8
      - bpd_cluster
-     - port input hold buffers; sign-off slack and electrical checks: PASS
+     - port input hold buffers, whole sign-off run: PASS (30 checks)
      - 0.0 (latch)
      - 0
      - +14.4 (sign-off)

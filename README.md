@@ -10,16 +10,16 @@ holds the register-ring node and gates each partition's clock.
 
 ![final cluster layout](doc/images/bpd_cluster_final.png)
 
-**Status: not yet signed off.** The clean `make signoff` run R3 (commit
-f025bf8, 2 h 3 min) gave SIGNOFF PASS for the partition, judged against
-the recorded figures, and every own check passed. The cluster's sign-off
-passed 29 checks and failed one: a port input hold path at FF missed by
-0.6 ps. The repair round now buffers such paths (commit a8c6ee8). On the
-rebuilt cluster, run C14, sign-off's slack check reads hold +14.4 ps;
-the whole cluster sign-off of C14 had not ended when this was written. A clean `make signoff` at the current commit, and the release
-bars (`make release`), are still to run, so release 1.0 is not declared.
-The RTL is frozen at commit bd9cc07. Every figure names the run that made
-it; see `runs/`.
+**Status: both levels pass sign-off at the current design, but not yet from
+one clean `make signoff`.** The clean run R3 (commit f025bf8, 2 h 3 min)
+gave SIGNOFF PASS for the partition, judged against the recorded figures,
+and every own check passed; the cluster failed one port input hold path at
+FF by 0.6 ps. The repair round now buffers such paths (commit a8c6ee8), and
+the rebuilt cluster, run C14, gave SIGNOFF PASS (30 checks, hold +14.4 ps)
+on the kept build, with the own checks run by hand passing. A clean `make
+signoff` at the current commit and the release bars (`make release`) are
+still to run, so release 1.0 is not declared. The RTL is frozen at commit
+bd9cc07. Every figure names the run that made it; see `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ it; see `runs/`.
 | scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,944 to 9,740 | R3 |
 | control outputs after reset | never unknown | pass at both levels | R3 |
 | mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R3 |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: FAIL (29 passed, slack failed by 0.6 ps) | R3 |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: FAIL in R3 (29 passed, slack failed by 0.6 ps); PASS in C14 (30 checks) | R3 |
 
 Power ratios come from the final netlists with the testbench's `idle`,
 `typical` and `workload` runs, standard cells only. Timing, power and drop
@@ -101,8 +101,8 @@ its power and drop.
 ## Open items
 
 `signoff/pending` is empty. The clean run R3 failed the cluster's hold by
-0.6 ps at one port input path; the repair change that mends it has passed
-sign-off's slack and electrical checks (run C14) but no clean `make
+0.6 ps at one port input path; the repair change that mends it passed a
+whole cluster sign-off (run C14) on the kept build, but no clean `make
 signoff` yet. The release bars have not been run on either level, so the
 planted faults have been seen to work only by hand, and release 1.0 is not
 declared. The cluster's drop rests on the partition LEF's supply pins being
