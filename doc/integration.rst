@@ -11,7 +11,8 @@ interface, and the design in the Foamflower-BPD specification.
 
 Measured figures name the run that gave them. Pin places are those of the
 current floorplan script. The other layout figures are from the clean
-sign-off run R3.
+sign-off run R5 of commit 4771976, the commit of release 1.0, and its views
+run V1.
 
 Outline
 -------
@@ -148,7 +149,7 @@ fit in that uncertainty.
 
 Inside the cluster, ``core_clk`` reaches the top's registers 870.9 to
 959.4 ps after the pin at SS and 485.5 to 527.2 ps at FF, and
-``ring_clk`` 168.9 to 176.3 ps at SS and 88.5 to 94.7 ps at FF (run R3).
+``ring_clk`` 168.9 to 176.3 ps at SS and 88.5 to 94.7 ps at FF (run R5).
 
 =================  ====================================  =========================
 reset              minimum low time                      at the specified clocks
@@ -243,8 +244,8 @@ two clocks. The partition's seven chains hold 1,243 or 1,244 flops each.
 
 Every scan flop shifts through its inverting output, so a chain can invert
 what it carries. The table gives each chain's length in shift cycles as run
-R3 stitched and simulated it. A new placement changes the lengths, and a
-new repair can change the inversion. Take them from the scan shift
+R5 stitched and simulated it (the same as R3). A new placement changes
+the lengths, and a new repair can change the inversion. Take them from the scan shift
 simulation of the build you receive.
 
 =====  ==============  =============  =================  ==========
@@ -273,7 +274,7 @@ Lockup latches add no shift cycle. To shift, follow these steps:
 5. Read ``scan_out`` before each rising edge. The bit sent into chain k
    appears at ``scan_out[k]`` after the chain's number of shift cycles,
    inverted on an inverting chain. Loading every chain took 9,740 cycles
-   in run R3.
+   in run R5.
 
 ``scan_out`` follows the last flop of its chain, which has no reset, so it
 is unknown until the first shift. The scan shift simulation
@@ -285,7 +286,7 @@ Power and bumps
 
 The cluster has a single domain, ``CORE``, on VDD and VSS. At full load
 the sign-off power analysis gives 555.1 mW at the typical corner (run
-R3), of which 549.6 mW is the eight partitions. The figures, their ratios
+R5), of which 549.6 mW is the eight partitions. The figures, their ratios
 and the static drop are in the power and IR drop guide.
 
 The static drop was solved with bumps on a 50 um grid over the whole L,
@@ -311,9 +312,11 @@ layout files are also in ``build/bpd_cluster/final/`` after
 
 .. note::
 
-   ``make views`` is not part of ``make signoff``. Until it has run on
-   your build, take the cluster's GDS, DEF, netlist and SPEF from
-   ``build/bpd_cluster/final/`` and its constraints from
+   ``make views`` is not part of ``make signoff``, and runs after it on the
+   same build (in run V1 the cluster's three models and the read-back
+   of both levels took about one minute). Without it, take the cluster's
+   GDS, DEF, netlist and SPEF from ``build/bpd_cluster/final/`` and its
+   constraints from
    ``constraints/bpd_cluster/``.
 
 Each level's views have the same names under ``build/NAME/views/``, where
@@ -380,9 +383,15 @@ by 10% at every corner, as the partition's constraints do.
 own. The abstract session reads the LEF beside the kit's technology LEF,
 the SS model and the stream. At each of SS, TT and FF, a layout session
 times the flat netlist and parasitics, and a model session fails unless
-the timing model's worst port slack, setup and hold, lies within 5 ps of
-the layout's. The figures of every session go to
-``build/views_check/summary.txt``.
+the timing model's slack at every port, setup and hold, lies within 10 ps
+of the layout's. The figures of every session go to
+``build/views_check/summary.txt``. In run V1 every session passed: the
+partition's model has 450 arcs and 233 signal pins, with the largest port
+gap 2.8 ps; the cluster's has 348 arcs and 173 signal pins, with the
+largest gap 7.5 ps at SS (``s_axis_syn_tdata[55]``). The cluster's model
+bounds the setup of ``core_rst_n`` and ``ring_rst_n`` without the clock
+latency, so the check prints and does not judge those two ports. The
+figures of every corner are in the run record of R5, V1 and RL1.
 
 Known limitations
 -----------------
@@ -393,16 +402,18 @@ Known limitations
 - The cluster's drop figure rests on the partition's LEF splitting its
   supply pins. With whole straps the same layout read 3.88% (VDD) and
   3.71% (VSS) in run C10, against 0.84% and 0.90% with the split pins in
-  run R3. The split pins need a via stack at every M7 crossing of every
+  run R5. The split pins need a via stack at every M7 crossing of every
   copy's M6 straps, and the grid-via count finds all 5,200.
 - Hold across the two levels is thin at FF: flat timing, which reads both
-  netlists with each copy's parasitics, finds +2.0 ps (run R3).
-- The scan lockup latches at the chain outputs borrow 31 to 44 ps in
-  mission mode at SS (run R3) and show as 0.0 ps of setup slack at the
-  top. The worst setup slack of paths into flops is +31.4 ps.
+  netlists with each copy's parasitics, finds +9.4 ps (run R5; +2.0 ps in
+  R3, before the port input hold buffers).
+- The scan lockup latches at the chain outputs, and ``scan_lockup_in4``,
+  borrow 31 to 44 ps in mission mode at SS (run R5) and show as 0.0 ps of
+  setup slack at the top. The worst setup slack of paths into flops is
+  +23.6 ps.
 - The scan shift simulation runs without timing, and no capture pattern
   has been run. Shift timing rests on the sign-off's shift mode. The top's
-  chains are unequal (8,944 to 9,740 cycles in run R3), because the
+  chains are unequal (8,944 to 9,740 cycles in run R5), because the
   top's registers go to the nearest partition's chain.
 - A ring access completes within the specified 20 ``core_clk`` cycles plus
   two ``ring_clk`` cycles with about one core cycle to spare (18.9 core

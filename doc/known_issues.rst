@@ -77,25 +77,25 @@ Verification
   which has no reset, so it is unknown until the first shift; the reset
   simulation reports this and does not fail on it.
 - The top's chains are unequal: 238 to 1,034 top registers each, 8,944 to
-  9,740 shift cycles (run R3), because the hub's registers are dealt out evenly and
+  9,740 shift cycles (runs R3 and R5), because the hub's registers are dealt out evenly and
   the rest go to the nearest partition.
 - Flat timing judges every path, ports included, with the port budgets
   counted from the mean clock arrival of the top's own registers, as the
   top's sign-off counts them. It looks at each violating endpoint's worst
   path only. Its lockup-latch borrowing comes from the flat session, not
   from the top's own timing context. Hold across the levels is thin at FF:
-  +2.0 ps in run R3. The top's own sign-off failed one port input path
-  there by 0.6 ps in R3; after the repair change it reads +14.4 ps (run
-  C14, slack check).
+  +9.4 ps in run R5 (+2.0 ps in R3). The top's own sign-off failed one port
+  input path there by 0.6 ps in R3; with the port input hold buffers it
+  reads +14.4 ps (runs C14 and R5).
 - The partition's utilization is judged at the floorplan (52.3% against
   53%), as the specification sizes the core; the routed partition stands
   at 58.4% with the clock tree, hold buffers and repairs.
 - The cluster's drop figure rests on how the partition's LEF shapes its
   supply pins. The drop analysis joins each pin shape to the top's grid at
   one point, so the LEF lists each strap as 13 pieces of about 10.55 um,
-  close to one top M7 pitch (0.83% and 0.92% in run C11). The model needs a
+  close to one top M7 pitch (0.84% and 0.90% in run R5). The model needs a
   via stack at every M7 crossing of every copy's M6 straps; the grid-via
-  count finds all 5,200 crossings with a V6 array (runs C11 and C12). In
+  count finds all 5,200 crossings with a V6 array (runs C11, C12 and R5). In
   the odd copies two crossings of each strap fall on a boundary between
   pieces, so 26 pieces a rail share their crossing with a neighbour; every
   piece still has a crossing with a via under it. With whole straps the same layout read
@@ -105,10 +105,10 @@ Verification
   from the partition's constraints, not from a stated target: insertion
   within 404.6 ps (the clk_req budget) and each partition's spine stages
   within 60 ps of its registers (the port budgets' allowance). The spine
-  stages reach 47.8 ps at SS in run C11.
-- The scan lockup latches borrow time in functional mode, which shows as
-  0.0 ps of setup slack at the cluster; no functional path goes through
-  them.
+  stages reach 47.9 ps at SS in run R5.
+- The scan lockup latches borrow time in functional mode (31.0 to 44.2 ps
+  at SS in run R5, nine of the eighteen), which shows as 0.0 ps of setup
+  slack at the cluster; no functional path goes through them.
 - The top's units have no placement regions, so nothing holds a
   partition's spine stages beside it: in run C10 88% of their cells lie in
   the channel and 79% within 30 um of their partition's span, and single

@@ -8,12 +8,10 @@ levels meet the power ratios and the summed static drop of the Foamflower-BPD
 specification.
 
 Each level has one table below, with the run that gave each figure. Run
-R3 is the clean sign-off run of commit f025bf8; the cluster's later repair
-change (run C14) adds 44 hold buffers and has not had its power and drop
-measured again. The
-standard-cell and memory figures come from the power-ratio check, which ran
-on the same layouts as those runs. The totals and the drop come from each
-level's sign-off report.
+R5 is the clean sign-off run of commit 4771976, the commit of release 1.0.
+The standard-cell and memory figures come from its power-ratio check, and
+the totals and the drop from each level's sign-off report in the same
+run.
 
 Partition
 ---------
@@ -21,18 +19,18 @@ Partition
 ================================  ========================  =======  ====
 figure                            value                     limit    run
 ================================  ========================  =======  ====
-standard cells, full load         12.680 mW                          R3
-standard cells, typical load      3.054 mW                           R3
-standard cells, idle              0.374 mW                           R3
-typical load over full load       24.1%                     45%      R3
-idle over full load               3.0%                      15%      R3
-memories, full load               38.655 mW (estimate)               R3
-memories, typical load            10.484 mW (estimate)               R3
-memories, idle                    1.605 mW (estimate)                R3
-sign-off power, full load         68.704 mW (estimate)               R3
-of which memories                 56.140 mW (estimate)               R3
-static drop VDD, full load        0.612% (4.28 mV)          0.8%     R3
-static drop VSS, full load        0.733% (5.13 mV)          0.8%     R3
+standard cells, full load         12.680 mW                          R5
+standard cells, typical load      3.054 mW                           R5
+standard cells, idle              0.374 mW                           R5
+typical load over full load       24.1%                     45%      R5
+idle over full load               3.0%                      15%      R5
+memories, full load               38.655 mW (estimate)               R5
+memories, typical load            10.484 mW (estimate)               R5
+memories, idle                    1.605 mW (estimate)                R5
+sign-off power, full load         68.704 mW (estimate)               R5
+of which memories                 56.140 mW (estimate)               R5
+static drop VDD, full load        0.612% (4.28 mV)          0.8%     R5
+static drop VSS, full load        0.733% (5.13 mV)          0.8%     R5
 ================================  ========================  =======  ====
 
 The worst point of both rails in the partition is a bank clock buffer
@@ -44,21 +42,21 @@ Cluster
 ================================  ========================  =======  ====
 figure                            value                     limit    run
 ================================  ========================  =======  ====
-standard cells, full load         66.985 mW                          R3
-of which the top's own cells      5.528 mW                           R3
-standard cells, typical load      18.733 mW                          R3
-of which the top's own cells      5.511 mW                           R3
-standard cells, idle              7.467 mW                           R3
-of which the top's own cells      5.482 mW                           R3
-typical load over full load       28.0%                     45%      R3
-idle over full load               11.1%                     15%      R3
-memories, full load               194.229 mW (estimate)              R3
-memories, typical load            52.912 mW (estimate)               R3
-memories, idle                    14.934 mW (estimate)               R3
-sign-off power, full load         555.142 mW (estimate)              R3
-of which the partitions           549.632 mW (estimate)              R3
-static drop VDD, full load        0.840% (5.88 mV)          1.6%     R3
-static drop VSS, full load        0.896% (6.28 mV)          1.6%     R3
+standard cells, full load         66.989 mW                          R5
+of which the top's own cells      5.532 mW                           R5
+standard cells, typical load      18.737 mW                          R5
+of which the top's own cells      5.514 mW                           R5
+standard cells, idle              7.470 mW                           R5
+of which the top's own cells      5.485 mW                           R5
+typical load over full load       28.0%                     45%      R5
+idle over full load               11.2%                     15%      R5
+memories, full load               194.229 mW (estimate)              R5
+memories, typical load            52.912 mW (estimate)               R5
+memories, idle                    14.934 mW (estimate)               R5
+sign-off power, full load         555.146 mW (estimate)              R5
+of which the partitions           549.632 mW (estimate)              R5
+static drop VDD, full load        0.840% (5.88 mV)          1.6%     R5
+static drop VSS, full load        0.896% (6.27 mV)          1.6%     R5
 ================================  ========================  =======  ====
 
 The top's own cells draw nearly the same power in every run and set most
@@ -76,8 +74,8 @@ the two are summed for each rail.
 ====  =========  =======  ===================  =====  ======  ========
 rail  partition  cluster  sum at 1.25 x load   limit  margin  runs
 ====  =========  =======  ===================  =====  ======  ========
-VDD   0.6121%    0.8401%  1.8154%              3%     1.18%   R3
-VSS   0.7333%    0.8964%  2.0372%              3%     0.96%   R3
+VDD   0.6121%    0.8399%  1.8150%              3%     1.18%   R5
+VSS   0.7333%    0.8959%  2.0364%              3%     0.96%   R5
 ====  =========  =======  ===================  =====  ======  ========
 
 The margin is in points of the supply. The specification shares the 3%
@@ -117,7 +115,7 @@ What the figures rest on
 - The split pins stand for real current paths only where a via stack joins
   each piece to an M7 strap. The grid-via count (``make grid-vias``) finds
   a V6 array at all 5,200 of the 5,200 crossings of an M7 strap with a
-  copy's M6 supply straps (runs C11, C12 and R3). In the odd copies, two
+  copy's M6 supply straps (runs C11, C12, R3 and R5). In the odd copies, two
   crossings of each strap fall on a boundary between pieces, so 26 pieces
   a rail share their crossing with a neighbour.
 

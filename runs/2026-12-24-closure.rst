@@ -257,12 +257,15 @@ The summed drop, run by hand on C14's report and the partition's, gives
 1.8150% (VDD) and 2.0364% (VSS) against 3%. C14 ran on the kept build,
 not in a clean clone.
 
-Not run
--------
+Not run in this record
+----------------------
 
-- A clean ``make signoff`` at commit a8c6ee8 or later.
+These were left open here and were run later, in the clean run R5 at
+commit 4771976 and the runs V1 and RL1 on its build (see the record of
+R5):
+
+- a clean ``make signoff`` at commit a8c6ee8 or later;
 - ``make release`` on either level, so the sign-off command's faults check
-  has not judged the planted faults; each was run by hand.
-- ``make views`` and ``make views-check`` on the R3 or C14 layouts; their
-  figures come from the C12 layout.
-- The power-ratio simulations and the summed drop on the C14 layout.
+  had not judged the planted faults; each was run by hand;
+- ``make views`` and ``make views-check`` on the R3 or C14 layouts;
+- the power-ratio simulations and the summed drop on the C14 layout.

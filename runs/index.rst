@@ -262,3 +262,25 @@ that measures them has run.
      - 0 (router)
      - 
      - ``2026-12-24-closure.rst``
+   * - R5
+     - 4771976
+     - both
+     - clean make signoff: partition PASS (29 checks), cluster PASS (30 checks), every own check passed
+     - +39.9 / 0.0 (latch)
+     - 0
+     - +9.3 / +14.4
+     - 0
+     - 0 (router and sign-off drc)
+     - partition 68.7 mW, cluster 555.1 mW, drop summed 1.82% / 2.04%
+     - ``2026-12-24-clean-run-r5.rst``
+   * - V1
+     - 4771976
+     - both
+     - views written and read back on R5's build: every session PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model within 2.8 ps (partition) and 7.5 ps (cluster) of the layout
+     - ``2026-12-24-clean-run-r5.rst``

@@ -10,41 +10,47 @@ holds the register-ring node and gates each partition's clock.
 
 ![final cluster layout](doc/images/bpd_cluster_final.png)
 
-**Status: both levels pass sign-off at the current design, but not yet from
-one clean `make signoff`.** The clean run R3 (commit f025bf8, 2 h 3 min)
-gave SIGNOFF PASS for the partition, judged against the recorded figures,
-and every own check passed; the cluster failed one port input hold path at
-FF by 0.6 ps. The repair round now buffers such paths (commit a8c6ee8), and
-the rebuilt cluster, run C14, gave SIGNOFF PASS (30 checks, hold +14.4 ps)
-on the kept build, with the own checks run by hand passing. A clean `make
-signoff` at the current commit and the release bars (`make release`) are
-still to run, so release 1.0 is not declared. The RTL is frozen at commit
-bd9cc07. Every figure names the run that made it; see `runs/`.
+*The final cluster layout of run R5, drawn from its DEF by
+`flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
+the partition's is `doc/images/bpd_partition_final.png`.*
+
+**Status: both levels signed off from one clean `make signoff` at commit
+4771976; release 1.0 waits for the release bars.** One `make signoff` from a
+fresh clone of that commit, run R5 (1 h 38 min at 8 threads), gave SIGNOFF
+PASS at both levels (partition 29 checks, cluster 30), with the record
+check judged against `runs/signoff.csv`, and every own check passed. The
+sign-off command's release bars (run RL1 on R5's build) have not ended.
+The hand-off views of both levels were built and read back on the same
+build (run V1). The RTL is frozen at commit bd9cc07. The table comes from
+R5 unless its row names another run; what is still open is under
+[Open items](#open-items). See `runs/2026-12-24-clean-run-r5.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps; cluster: setup 0.0 ps (lockup time borrowing), hold -0.6 ps in R3 at one port path (FF), +14.4 ps after the repair change (sign-off) | R3, C14 |
-| cluster setup margin without the lockup latches, SS | no negative slack | flat timing, func: +31.4 ps into flops, +47.3 ps into macro pins, +81.7 ps into ports; shift: +4,660.6, +9,106.3 and +5,149.8 ps | R3 |
-| lockup latch borrowing, SS | within each latch's open phase | func: the 8 chain-output latches borrow 31.0 to 44.2 ps of 457 to 478 ps; the rest none; shift: none | R3 |
-| flat timing, both levels | no negative slack on any path, ports included | pass at SS and FF in both modes; hold +2.0 ps at FF, +25.3 ps at SS | R3 |
+| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps (FF); cluster: setup 0.0 ps (lockup latch borrowing), hold +14.4 ps (FF) | R5 |
+| cluster setup margin without the lockup latches, SS | no negative slack | flat timing, func: +23.6 ps into flops, +47.3 ps into macro pins, +80.1 ps into ports; shift: +4,660.6, +9,106.3 and +5,149.8 ps; the cluster's sign-off gives its outputs +172.1 ps | R5 |
+| lockup latch borrowing, SS | within each latch's open phase | func: the 8 chain-output latches borrow 31.0 to 44.2 ps and `scan_lockup_in4` 33.5 ps, of 457.4 to 477.9 ps; the other nine none; shift: none | R5 |
+| flat timing, both levels | no negative slack on any path, ports included | pass at SS and FF in both modes; hold +9.4 ps at FF, +37.0 ps at SS | R5 |
 | posterior loop | at most 10 cycles | 9 cycles | S1 |
-| iteration | at most 82 cycles | 81 cycles | R3 |
-| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 | R3 |
-| size | partition about 38,000 cells, cluster about 320,000 (the specification's plan, corrected at first synthesis) | partition 38,156 cells synthesized (38,032 logic), 47,335 placed; top 15,418 synthesized (15,214 logic), 23,243 placed; 319,470 logic cells over both levels; 96 SRAMs (12 a partition) | R3 |
-| die area | partition at most 20,200 um2, cluster at most 264,000 um2 | 20,017 um2 (141.48 um square); 261,705 um2 (874.8 x 299.16 um box of the L) | R3 |
-| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | R3 |
-| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | R3 |
-| spine stages against their partition's registers | within 60 ps | 47.7 ps at SS, 30.5 ps at FF | R3 |
-| routing layers | partition M6, top M7, M8-M9 power | as stated; no router marker, and sign-off's routing and drc checks pass at both levels | R3 |
-| SLVT share | at most 28% of cells | 20.4% (partition), 1.1% (cluster) | R3 |
-| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.1% (cluster) | R3 |
-| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | R3 |
-| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.82% (VDD) and 2.04% (VSS), from partition 0.61% / 0.73% and cluster 0.84% / 0.90% at full load (summed by hand: the step did not run after the cluster failed) | R3 |
-| grid vias under the partitions' supply pins | one at every M7 crossing | 5,200 of 5,200 | R3 |
-| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,944 to 9,740 | R3 |
-| control outputs after reset | never unknown | pass at both levels | R3 |
-| mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R3 |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: FAIL in R3 (29 passed, slack failed by 0.6 ps); PASS in C14 (30 checks) | R3 |
+| iteration | at most 82 cycles | 81 cycles | R5 |
+| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 (partition bench), 2,175 (cluster bench) | R5 |
+| size | partition about 38,000 cells, cluster about 320,000 (the specification's plan, corrected at first synthesis) | partition 38,156 cells synthesized (38,032 logic), 47,335 in the final layout; top 15,418 synthesized (15,214 logic), 23,301 in the final layout; 319,470 logic cells over both levels; 96 SRAMs (12 a partition) | R5 |
+| die area | partition at most 20,200 um2, cluster at most 264,000 um2 | 20,017 um2 (141.48 um square); 261,705 um2 (874.8 x 299.16 um box of the L) | R5 |
+| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | R5 |
+| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | R5 |
+| spine stages against their partition's registers | within 60 ps | 47.9 ps at SS, 30.6 ps at FF | R5 |
+| routing layers | partition M6, top M7, M8-M9 power | as stated; no router marker, and sign-off's routing and drc checks pass at both levels | R5 |
+| SLVT share | at most 28% of cells | 20.4% (partition), 1.2% (cluster) | R5 |
+| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.2% (cluster) | R5 |
+| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | R5 |
+| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.82% (VDD) and 2.04% (VSS), from partition 0.61% / 0.73% and cluster 0.84% / 0.90% at full load | R5 |
+| grid vias under the partitions' supply pins | one at every M7 crossing | 5,200 of 5,200 | R5 |
+| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,944 to 9,740 | R5 |
+| control outputs after reset | never unknown | pass at both levels | R5 |
+| mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R5 |
+| hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 2.8 ps (partition), 7.5 ps (cluster) | V1 |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: PASS (30 checks) | R5 |
+| release bars | SIGNOFF PASS with `--release` at both levels | not yet judged | RL1 |
 
 Power ratios come from the final netlists with the testbench's `idle`,
 `typical` and `workload` runs, standard cells only. Timing, power and drop
@@ -100,14 +106,22 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. The clean run R3 failed the cluster's hold by
-0.6 ps at one port input path; the repair change that mends it passed a
-whole cluster sign-off (run C14) on the kept build, but no clean `make
-signoff` yet. The release bars have not been run on either level, so the
-planted faults have been seen to work only by hand, and release 1.0 is not
-declared. The cluster's drop rests on the partition LEF's supply pins being
-written as 13 pieces a strap, close to one top M7 pitch, with a via stack
-at every crossing; with whole straps the drop analysis joins them at their
-middles only and read 3.88% (run C10). Three control mutants of the cluster
-survive, with their reasons. These and the other weaknesses found so far
-are listed in `doc/known_issues.rst`.
+`signoff/pending` is empty. The sign-off of both levels (run R5) and the
+hand-off views (run V1) are closed; the release bars (run RL1) are open. What
+stays open is known and listed, with its reasons, in
+`doc/known_issues.rst`; the main items are:
+
+- The memories have typical-only views, so every timing, power and drop
+  figure that involves them is an estimate (`doc/power_ir.rst`).
+- The cluster's drop rests on the partition LEF listing each supply strap
+  as 13 pieces, close to one top M7 pitch, with a via stack at each of the
+  5,200 crossings (all present in R5); with whole straps the drop analysis
+  joins them at their middles only and read 3.88% (run C10).
+- Three control mutants of the cluster survive (17 of 20 caught against a
+  bar of 14); their reasons are drawn from the bench's probes, not
+  proved.
+- Hold across the levels is thin at FF (+9.4 ps flat, +14.4 ps in the
+  cluster's sign-off), and the scan lockup latches borrow up to 44.2 ps in
+  mission mode, which shows as 0.0 ps of setup slack at the cluster.
+- No scan capture pattern has been run; the shift is simulated without
+  timing.
