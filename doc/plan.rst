@@ -119,7 +119,7 @@ The schedule is flooding. For iteration t = 1, 2, ... the decoder computes:
 
 1. The posterior B_v(t). B_v(1) is the prior and all messages mu(0) are 0.
 2. For each check c and edge e to v: nu = B_v(t) - mu_cv(t-1),
-   mag_e = min(|nu|, 63), sgn_e = 1 when nu < 0. An absent edge has
+   mag_e = min(\|nu\|, 63), sgn_e = 1 when nu < 0. An absent edge has
    mag_e = 63 and sgn_e = 0.
 3. Offset min-sum over the eight edges. min1 is the smallest magnitude,
    idx the lowest edge index that holds it, and min2 the smallest magnitude
@@ -218,8 +218,8 @@ Posterior bank k (A1, A2, A3, B1, B2, B3, M0, M1) holds at row n the word
 that edge k of row n's checks reads, in variable order: element j' of the
 word is the j'-th variable of one column. For data edge k at row
 n = 12r + i the word is column (i + off_k) mod 12 of round r's block. Bank
-M0 row 12r + i holds m(r, i, *), bank M1 row 12r + i holds m(r-1, i, *).
-Rows 0 to 11 of M1 hold m(-1, i, *) in the first window and nothing later.
+M0 row 12r + i holds m(r, i, \*), bank M1 row 12r + i holds m(r-1, i, \*).
+Rows 0 to 11 of M1 hold m(-1, i, \*) in the first window and nothing later.
 Rows 60 to 71 of M0 are unused: round 5's measurement variables live in a
 72-entry register array (the round-5 array) that rows 60 to 71 read in place
 of M0.
@@ -287,7 +287,7 @@ Pipeline
 stage    work, registered at its end
 =======  ==================================================================
 IS       row counter to the read address of all banks and the array
-RD       macro read data; rotation; message decompression; nu, |nu|, sign;
+RD       macro read data; rotation; message decompression; nu, \|nu\|, sign;
          test XOR of the stored decisions
 MN       min1, min2, idx and the sign product per lane
 MS       new messages and their compressed form (message bank write data)
@@ -552,3 +552,14 @@ After the freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit message. The first full pass needed no
 change to the RTL: its misses were met in the constraints, the scan
 stitching and the clock tree.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 4771976. From a fresh clone of it, ``make signoff``
+(run R5) gave SIGNOFF PASS at both levels with every own check passing,
+and on the same build the sign-off command's release bars (run RL1) passed
+at both levels, each planted fault turning its own check from pass to
+fail. The hand-off views of both levels were written and read back on that
+build (run V1). The figures, and what stays open, are in the README and in
+the run record of R5, V1 and RL1 in ``runs/``.

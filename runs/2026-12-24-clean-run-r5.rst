@@ -178,8 +178,44 @@ those two ports (gaps of +103 to +661 ps are printed and not judged).
 Release bars (run RL1)
 ----------------------
 
-``make release`` started on R5's build at 23:52 UTC and had not ended
-when this record was first committed.
+``make release`` ran on R5's build in the R5 clone from 23:52:16 to
+01:32:09 UTC (5,993 s): ``signoff run --release -j 4`` on the partition,
+then on the cluster. Each run repeats every check of the plain run and
+plants the level's faults, each in a copy of the project, where the own
+check that the fault breaks must fail with the configured text. Both
+levels passed::
+
+    release: bpd_partition SIGNOFF PASS bpd_partition: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    release: bpd_cluster SIGNOFF PASS bpd_cluster: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every figure line equals R5's at both levels. The faults check's items:
+
+=========  ====================  ========================================
+level      fault                 the check failed and printed
+=========  ====================  ========================================
+partition  cut_scan_chain        ``scan shift: FAIL``
+partition  reset_tied_off        ``reset: FAIL``
+partition  pin_off_edge          ``is not on the north edge``
+partition  slvt_swapped          ``limit 28%, FAIL``
+partition  idle_activity         ``FAIL: idle at``
+cluster    partition_off_row     ``out of range``
+cluster    reset_tied_off        ``reset: FAIL``
+cluster    cut_scan_chain        ``scan shift: FAIL``
+cluster    higher_drop           ``ir-sum: FAIL``
+cluster    grid_via_missing      ``grid-vias: FAIL``
+cluster    partition_off_slot    ``not in slot``
+cluster    slowed_wires          ``FAIL, setup slack``
+cluster    idle_activity         ``FAIL: idle at``
+=========  ====================  ========================================
+
+The faults took 44 s (partition) and 344 s (cluster). The sign-off command
+notes that its copies of the project leave out built files of over 1 MB
+(120 and 115 of them) unless a fault lists them; every fault caught its
+break with the copies as made.
+
+The CI checks (``.ci/run`` with an empty ``HOME``, in a fresh clone of
+commit 4771976) passed 11 of 11 in 867 s while RL1's partition run was
+under way.
 
 Excerpts of the sign-off logs
 -----------------------------

@@ -7,15 +7,15 @@ from the routed partition (run P3) with the clock propagated. The views of
 the placed partition carry no clock tree (zero insertion delay, a 483 fF
 clock pin), and the clock-tree stage now stops on them.
 
-=====================  ===============  ==============  ========  =========
-stage                  setup WNS / TNS  hold SS / FF    overflow  router
-                       (ps, SS)         (ps)                      DRC
-=====================  ===============  ==============  ========  =========
-place                  +59.9 / 0
-clock tree             -928 / -6,555    +25.0 / +4.8
-global route, repaired -842 / -8,128    +25.4 / +4.5    0
-routed, extracted      -647 / -5,577    +18.1 / +3.6              134
-=====================  ===============  ==============  ========  =========
+=======================  ===============  ==============  ========  =========
+stage                    setup WNS / TNS  hold SS / FF    overflow  router
+                         (ps, SS)         (ps)                      DRC
+=======================  ===============  ==============  ========  =========
+place                    +59.9 / 0
+clock tree               -928 / -6,555    +25.0 / +4.8
+global route, repaired   -842 / -8,128    +25.4 / +4.5    0
+routed, extracted        -647 / -5,577    +18.1 / +3.6              134
+=======================  ===============  ==============  ========  =========
 
 Clock tree
 ----------

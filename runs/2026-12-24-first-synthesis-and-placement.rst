@@ -8,14 +8,14 @@ threshold flavours, clock gating kept and inferred.
 Cell counts
 -----------
 
-=====================  ==========  =========  ==========  ==========
-figure                 planned     P1 / C1    P2 / C2     limit
-=====================  ==========  =========  ==========  ==========
-partition cells        26,000      39,736     38,168      78,000
-partition flops        6,000-9,600 9,084      8,706
-cluster own cells      14,000      15,329     15,437      42,000
-cluster total cells    222,000     333,217    320,781
-=====================  ==========  =========  ==========  ==========
+=====================  ============  =========  ==========  ==========
+figure                 planned       P1 / C1    P2 / C2     limit
+=====================  ============  =========  ==========  ==========
+partition cells        26,000        39,736     38,168      78,000
+partition flops        6,000-9,600   9,084      8,706
+cluster own cells      14,000        15,329     15,437      42,000
+cluster total cells    222,000       333,217    320,781
+=====================  ============  =========  ==========  ==========
 
 (The limits are 1.5 times the locked ``cells`` setting.) The partition is
 about 47% over its planned size. Most of the excess follows from structure

@@ -21,10 +21,10 @@ that loads the held request only on acceptance, so a refused frame never
 changes an access in flight. The interface now states when refusals are
 judged.
 
-==========================  ==============  ==============
-cluster bench run           before          after
-==========================  ==============  ==============
-resets (Verilator)          FAIL, 10 errors PASS
-resets (four-state)         FAIL            PASS
-other seven runs            PASS            PASS
-==========================  ==============  ==============
+==========================  ================  ==============
+cluster bench run           before            after
+==========================  ================  ==============
+resets (Verilator)          FAIL, 10 errors   PASS
+resets (four-state)         FAIL              PASS
+other seven runs            PASS              PASS
+==========================  ================  ==============

@@ -284,3 +284,14 @@ that measures them has run.
      - 
      - model within 2.8 ps (partition) and 7.5 ps (cluster) of the layout
      - ``2026-12-24-clean-run-r5.rst``
+   * - RL1
+     - 4771976
+     - both
+     - release bars on R5's build: partition PASS (30 checks, 5 faults caught), cluster PASS (31 checks, 8 faults caught)
+     - +39.9 / 0.0 (latch)
+     - 0
+     - +9.3 / +14.4
+     - 0
+     - 0 (sign-off drc)
+     - figures equal to R5's
+     - ``2026-12-24-clean-run-r5.rst``

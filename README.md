@@ -14,14 +14,16 @@ holds the register-ring node and gates each partition's clock.
 `flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
 the partition's is `doc/images/bpd_partition_final.png`.*
 
-**Status: both levels signed off from one clean `make signoff` at commit
-4771976; release 1.0 waits for the release bars.** One `make signoff` from a
+**Status: release 1.0, from commit 4771976.** One `make signoff` from a
 fresh clone of that commit, run R5 (1 h 38 min at 8 threads), gave SIGNOFF
 PASS at both levels (partition 29 checks, cluster 30), with the record
 check judged against `runs/signoff.csv`, and every own check passed. The
-sign-off command's release bars (run RL1 on R5's build) have not ended.
+sign-off command's release bars, run RL1 on R5's build, passed at both
+levels (partition 30 checks, cluster 31), each planted fault of the own
+checks turning its check from pass to fail (5 and 8 faults).
 The hand-off views of both levels were built and read back on the same
-build (run V1). The RTL is frozen at commit bd9cc07. The table comes from
+build (run V1). Commits after 4771976 change only the records, documents
+and pictures, not what `make` builds. The RTL is frozen at commit bd9cc07. The table comes from
 R5 unless its row names another run; what is still open is under
 [Open items](#open-items). See `runs/2026-12-24-clean-run-r5.rst`.
 
@@ -50,7 +52,7 @@ R5 unless its row names another run; what is still open is under
 | mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R5 |
 | hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 2.8 ps (partition), 7.5 ps (cluster) | V1 |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: PASS (30 checks) | R5 |
-| release bars | SIGNOFF PASS with `--release` at both levels | not yet judged | RL1 |
+| release bars | SIGNOFF PASS with `--release` at both levels | partition: PASS (30 checks, 5 of 5 faults caught); cluster: PASS (31 checks, 8 of 8) | RL1 |
 
 Power ratios come from the final netlists with the testbench's `idle`,
 `typical` and `workload` runs, standard cells only. Timing, power and drop
@@ -106,8 +108,8 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. The sign-off of both levels (run R5) and the
-hand-off views (run V1) are closed; the release bars (run RL1) are open. What
+`signoff/pending` is empty. Release 1.0 closes the sign-off of both levels
+(run R5), the release bars (run RL1) and the hand-off views (run V1). What
 stays open is known and listed, with its reasons, in
 `doc/known_issues.rst`; the main items are:
 
