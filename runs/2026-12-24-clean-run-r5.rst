@@ -215,7 +215,8 @@ break with the copies as made.
 
 The CI checks (``.ci/run`` with an empty ``HOME``, in a fresh clone of
 commit 4771976) passed 11 of 11 in 867 s while RL1's partition run was
-under way.
+under way, and again in 844 s on commit 676eefd, which declares the
+release and changes only documents and records.
 
 Excerpts of the sign-off logs
 -----------------------------
