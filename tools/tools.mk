@@ -19,6 +19,9 @@ pnr_run = FLOW_ROOT=$(CURDIR) FLOW_BUILD=$(CURDIR)/build/$1 \
 POWER_SIM ?= poppy verilate
 POWER_LAYOUT ?= $(PNR_TOOL) -no_splash -exit
 
+# Long benches outside sign-off, Verilator's command line
+BENCH_SIM ?= poppy verilate
+
 # Timing and layout checks: $(call check_run,script,log)
 # The layout tool times both levels flat in about 30 s a session and reads
 # its own databases, so it runs both check scripts.
