@@ -131,6 +131,18 @@ GRID_LEF ?= $(PART)/views/bpd_partition.lef
 grid-vias:
 	$(PYTHON) scripts/grid_vias.py --def $(GRID_DEF) --lef $(GRID_LEF)
 
+# Survivors of the cluster's mutant draw that no sign-off bench run reaches:
+# the long bench of the ROUNDS counter, on the RTL and on the mutant, and the
+# partition properties under which the other two change no output
+MUTANT_PROOF_JOBS ?= 4
+.PHONY: rounds-bench mutant-proofs
+
+rounds-bench:
+	BENCH_SIM="$(BENCH_SIM)" $(PYTHON) scripts/rounds_bench.py --out $(BUILD)/rounds_bench
+
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs --jobs $(MUTANT_PROOF_JOBS)
+
 # Whole sign-off
 # Rebuilds both levels to GDS with their views and pictures, runs the sign-off
 # command on each level and then the own checks. It fails unless both levels

@@ -252,9 +252,16 @@ no window is running; during an iteration's tail it may read less. STATE
 bit 0 stays 1 while a finished window waits for the result register.
 
 Fields not listed read 0 and ignore writes. A read of an address not
-listed returns 0 and a write to it is ignored. While CONTROL bit 0 is 0 the
-partition accepts rounds but starts no window, and a window that runs
-finishes. Configuration registers are copied when a window starts.
+listed returns 0 and a write to it is ignored. Configuration registers are
+copied when a window starts.
+
+While CONTROL bit 0 is 0 the partition starts no window, and a window that
+runs finishes. The partition still takes rounds until its store and buffer
+are full (nine rounds) and then holds ``syn_ready`` low. Since the top hands
+every round to every partition, the syndrome stream of the whole cluster
+stops a few rounds later, and stays stopped until decoding is enabled again
+or the core is reset. Clear the bit only to hold a partition briefly, as the
+cluster bench does in its merger-order test.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
