@@ -24,6 +24,11 @@ Design
 - Status 0x11 (fetch while the access is in progress) and 0x02 are reached
   only when ``core_clk`` is held; at the specified clocks an access
   completes before the next frame's status byte.
+- A partition with CONTROL bit 0 at 0 starts no window but still fills its
+  round store and buffer, and then holds ``syn_ready`` low, which stops the
+  syndrome stream of every partition (13 packets in the first version of
+  the ROUNDS bench, run RB1's record). Decoding can be turned off only
+  briefly; no partition can be taken out of service this way.
 - Synthesis infers many clock gates (about 480 in the partition and 650 in
   the top), which the clock tree must balance.
 - Every flop costs an inverter in ASAP7, since only the QN-output flops have
@@ -45,17 +50,18 @@ Verification
   the power runs); the cluster's bench and the own gate-level benches use
   the plain models and do not count. The partition's mutant draw has no
   survivor (30 of 30 and 20 of 20).
-- Three control mutants of the cluster survive, and the draw's bar (14 of
-  20) is met at 17 of 20. The ROUNDS counter's upper half (bit 4 stuck)
-  first shows after 1,114,112 delivered rounds, over 10 million core
-  cycles, which no bench run reaches; the register cannot be preset. The
-  busy term without ``ac_valid`` in partition 6's decoder never differs,
-  because a stop always ends on row 2 of a pass and other busy terms are
-  high whenever ``ac_valid`` is, in every cycle of all eight runs. The
-  inverted bit 1 of partition 3's solutions count is read only on decision
-  cycles, 76 cycles after a window's start and every 72 after, and flips an
-  odd number of times between reads, so it always reads back right. These
-  are reasoned from the bench's probes, not proved.
+- Three control mutants of the cluster survive sign-off's draw, whose bar
+  (14 of 20) is met at 17 of 20. Each is answered outside sign-off, which
+  does not count the answers. The ROUNDS counter's upper half (bit 4 of its
+  step stuck) first shows after 1,048,576 packets; the long bench of
+  ``make rounds-bench`` reaches it and fails on the mutant (run RB1), but one
+  run takes 54 minutes, so it is not a sign-off bench and not part of CI.
+  The busy term without ``ac_valid`` in a decoder and the inverted bit 1 of
+  a relay's solution count change no output if two partition properties
+  hold, which ``make mutant-proofs`` proves (run MP1). The step from each
+  property to the mutant is an argument read from the RTL, and the proofs
+  start with every register at zero; a direct proof of each mutant against
+  the RTL had no answer.
 - The rotation module ``bpd_rotate`` is kept out of the cluster's mutant
   draw, since its select is tied to Z in the odd partitions and a select
   stuck at 1 is equivalent there. The keep covers the module in all eight

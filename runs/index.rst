@@ -295,3 +295,25 @@ that measures them has run.
      - 0 (sign-off drc)
      - figures equal to R5's
      - ``2026-12-24-clean-run-r5.rst``
+   * - RB1
+     - 13c7973
+     - bpd_cluster
+     - long ROUNDS bench on the RTL (BENCH PASS, 1,048,640 packets) and on mutant 97 (BENCH FAIL: ROUNDS reads 64)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,255 s a run
+     - ``2026-12-25-cluster-survivors.rst``
+   * - MP1
+     - 13c7973
+     - bpd_partition
+     - partition properties behind mutants 101 and 104 proved, both false controls reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,088 s
+     - ``2026-12-25-cluster-survivors.rst``

@@ -22,8 +22,10 @@ sign-off command's release bars, run RL1 on R5's build, passed at both
 levels (partition 30 checks, cluster 31), each planted fault of the own
 checks turning its check from pass to fail (5 and 8 faults).
 The hand-off views of both levels were built and read back on the same
-build (run V1). Commits after 4771976 change only the records, documents
-and pictures, not what `make` builds. The RTL is frozen at commit bd9cc07. The table comes from
+build (run V1). Commits after 4771976 change the records, documents and
+pictures, and add two checks outside sign-off that answer the cluster's
+mutant survivors (runs RB1 and MP1); none changes what `make signoff` builds
+or judges. The RTL is frozen at commit bd9cc07. The table comes from
 R5 unless its row names another run; what is still open is under
 [Open items](#open-items). See `runs/2026-12-24-clean-run-r5.rst`.
 
@@ -50,6 +52,7 @@ R5 unless its row names another run; what is still open is under
 | scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,944 to 9,740 | R5 |
 | control outputs after reset | never unknown | pass at both levels | R5 |
 | mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R5 |
+| the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 97 and passes on the RTL; partition properties under which mutants 101 and 104 change no output are proved | RB1, MP1 |
 | hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 2.8 ps (partition), 7.5 ps (cluster) | V1 |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: PASS (30 checks) | R5 |
 | release bars | SIGNOFF PASS with `--release` at both levels | partition: PASS (30 checks, 5 of 5 faults caught); cluster: PASS (31 checks, 8 of 8) | RL1 |
@@ -70,9 +73,10 @@ mean clock arrival of the top's own registers.
 | `tb/` | the two self-checking testbenches, the gate-level scan and reset benches (`tb/gate/`), and simulation models of the macros and the clock gate cell |
 | `model/` | reference model, case generator, schedule check |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
+| `tests/` | also the long ROUNDS bench, the partition properties of the mutant proofs, and the planted faults of the own checks |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and final scripts by level |
-| `scripts/` | the own checks: scan shift, reset, flat timing, layout targets, power ratios, summed drop, bump feed points, floorplan check |
+| `scripts/` | the own checks: scan shift, reset, flat timing, layout targets, power ratios, summed drop, bump feed points, floorplan check, the ROUNDS bench runner and the mutant proofs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
 | `designs/` | design descriptions read by the sign-off command |
@@ -90,6 +94,8 @@ sign-off command `signoff`, which is the project's sign-off.
     make views           # the hand-off views of both levels
     make views-check     # each view read back in a fresh session
     make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
+    make rounds-bench    # the long ROUNDS bench on the RTL and on its mutant (about 1 h)
+    make mutant-proofs   # the partition properties behind two mutants (about 35 min)
 
 The test command is `make ci`. Set `THREADS` to pin the thread count of the
 layout tools (8 by default): every layout stage's content stamp includes it,
@@ -119,9 +125,13 @@ stays open is known and listed, with its reasons, in
   as 13 pieces, close to one top M7 pitch, with a via stack at each of the
   5,200 crossings (all present in R5); with whole straps the drop analysis
   joins them at their middles only and read 3.88% (run C10).
-- Three control mutants of the cluster survive (17 of 20 caught against a
-  bar of 14); their reasons are drawn from the bench's probes, not
-  proved.
+- Three control mutants of the cluster survive sign-off's draw (17 of 20
+  caught against a bar of 14). A long bench outside sign-off catches one
+  (RB1), and two partition properties, proved on the RTL from a start of
+  zeros, show that the other two change no output (MP1); sign-off does not
+  count these answers, and neither check is part of `make ci`.
+- A partition with decoding turned off stops the whole cluster's syndrome
+  stream once its round store is full (`doc/interface.rst`).
 - Hold across the levels is thin at FF (+9.4 ps flat, +14.4 ps in the
   cluster's sign-off), and the scan lockup latches borrow up to 44.2 ps in
   mission mode, which shows as 0.0 ps of setup slack at the cluster.
