@@ -127,6 +127,14 @@ What these proofs do not cover
 - Neither ``make rounds-bench`` (56 min) nor ``make mutant-proofs``
   (35 min) is part of ``make ci``.
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME``, in a fresh clone of commit 7672ba7,
+passed 11 of 11 steps in 816 s. Its cluster mutant check drew the same
+three survivors (97, 101 and 104) and passed its bars, so the draw did not
+move.
+
 Before and after
 ----------------
 
