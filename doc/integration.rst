@@ -406,8 +406,8 @@ Known limitations
   copy's M6 straps, and the grid-via count finds all 5,200.
 - Decoding cannot be turned off for long. A partition whose CONTROL bit 0
   is 0 fills its round store and then holds its round input, which stops
-  the syndrome stream of all eight partitions (see the interface
-  document's Partition registers section).
+  the syndrome stream of all eight partitions (Foamflower-BPD interface,
+  Partition registers).
 - Hold across the two levels is thin at FF: flat timing, which reads both
   netlists with each copy's parasitics, finds +9.4 ps (run R5; +2.0 ps in
   R3, before the port input hold buffers).

@@ -131,7 +131,8 @@ stays open is known and listed, with its reasons, in
   zeros, show that the other two change no output (MP1); sign-off does not
   count these answers, and neither check is part of `make ci`.
 - A partition with decoding turned off stops the whole cluster's syndrome
-  stream once its round store is full (`doc/interface.rst`).
+  stream once its round store is full (Foamflower-BPD interface, Partition
+  registers).
 - Hold across the levels is thin at FF (+9.4 ps flat, +14.4 ps in the
   cluster's sign-off), and the scan lockup latches borrow up to 44.2 ps in
   mission mode, which shows as 0.0 ps of setup slack at the cluster.
