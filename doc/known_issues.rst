@@ -60,8 +60,8 @@ Verification
   a relay's solution count change no output if two partition properties
   hold, which ``make mutant-proofs`` proves (run MP1). The step from each
   property to the mutant is an argument read from the RTL, and the proofs
-  start with every register at zero; a direct proof of each mutant against
-  the RTL had no answer.
+  hold ``scan_en`` at 0; a direct proof of each mutant against the RTL had
+  no answer.
 - The rotation module ``bpd_rotate`` is kept out of the cluster's mutant
   draw, since its select is tied to Z in the odd partitions and a select
   stuck at 1 is equivalent there. The keep covers the module in all eight

@@ -89,8 +89,10 @@ property of one partition that implies the mutant changes no output:
 module, builds the partition with the macros as free inputs and outputs,
 the clock gate cell as its latch, the lanes' unsatisfied flags and the
 candidate store's ``test_lower`` as free inputs, and ``scan_en`` at 0.
-The proof starts from zeros, holds reset for two clock edges and then
-leaves every input free. Yosys writes the model (17,885 latches, 464 in the
+Every register starts at any value (the model gives each an initial value
+of its own as a free input), reset is held for two clock edges, and then
+every input is free. A one-register model without a reset, written the same way,
+was refuted at proof step 0, which shows that the initial values are free. Yosys writes the model (17,885 latches, 464 in the
 property's cone after ABC's signal correspondence), and ABC's PDR and BMC
 run side by side; the first answer stands. Two control properties that are
 false (``ac_valid`` never rises; a decision after an even count) must be
@@ -114,9 +116,8 @@ What these proofs do not cover
 ------------------------------
 
 - The proofs are of the partition alone, with all its inputs free, which
-  includes every sequence that the top can give it. They start with every
-  register at zero, as sign-off's own mutant proofs do; registers without
-  a reset that the properties do not read may power up otherwise.
+  includes every sequence that the top can give it. They hold ``scan_en``
+  at 0 throughout, as the mission mode does, and begin with two reset edges.
 - The step from each property to "changes no output" is the argument
   above, read from the RTL, not a proof of the two mutated designs against
   the original. A direct proof of each mutant against the RTL (two

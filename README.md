@@ -127,8 +127,8 @@ stays open is known and listed, with its reasons, in
   joins them at their middles only and read 3.88% (run C10).
 - Three control mutants of the cluster survive sign-off's draw (17 of 20
   caught against a bar of 14). A long bench outside sign-off catches one
-  (RB1), and two partition properties, proved on the RTL from a start of
-  zeros, show that the other two change no output (MP1); sign-off does not
+  (RB1), and two partition properties, proved on the RTL from any start
+  state after reset, show that the other two change no output (MP1); sign-off does not
   count these answers, and neither check is part of `make ci`.
 - A partition with decoding turned off stops the whole cluster's syndrome
   stream once its round store is full (Foamflower-BPD interface, Partition
