@@ -34,7 +34,9 @@ simulator's Verilator front end, once on the RTL and once on a copy in
 which only ``u_rounds`` has that step broken, runs both side by side and
 passes only if the first passes and the second fails.
 
-RB1 ran at commit 13c7973 (started 04:00, 56 min on two cores)::
+RB1 ran the script that ``make rounds-bench`` calls, with the same simulator
+command and an output folder of its own, at commit 13c7973 (56 min on two
+cores)::
 
     rounds: ROUNDS reads 65544 (0x00010008) after 65544 packets, DROPPED 0, RESULTS 174768 of 174768 packets seen
     rounds: ROUNDS reads 1048568 (0x000ffff8) after 1048568 packets, DROPPED 0, RESULTS 2796168 of 2796168 packets seen
