@@ -81,7 +81,8 @@ bits     field
 5        alignment lost since the last core reset
 6        abort beat
 7        0
-23:8     window number, from 0 after a core reset, wrapping at 65,536
+23:8     window number w, from 0 after a core reset, wrapping at 65,536;
+         skipped windows count, so the window covers raw rounds 3w to 3w+5
 31:24    iterations used
 35:32    solutions found
 55:36    weight of the returned decision
@@ -256,18 +257,38 @@ listed returns 0 and a write to it is ignored. Configuration registers are
 copied when a window starts.
 
 While CONTROL bit 0 is 0 the partition starts no window, and a window that
-runs finishes. The partition still takes rounds until its store and buffer
-are full (nine rounds) and then holds ``syn_ready`` low. Since the top hands
-every round to every partition, the syndrome stream of the whole cluster
-stops a few rounds later, and stays stopped until decoding is enabled again
-or the core is reset. Clear the bit only to hold a partition briefly, as the
-cluster bench does in its merger-order test.
+runs finishes. Each window that becomes ready while the bit is 0 is
+skipped: in the first cycle in which its six rounds are in the store, no
+window runs and the bit is 0, the partition shifts the store by three
+rounds as at the end of a decoded window, folds no measurement decision
+into the next window's round-0 detectors, and sends no packet. A skipped
+window takes the clock edge after the one that moved its last round into
+the store, which that round's ``clk_req`` already holds. It counts in the
+packets' window number but not in WINDOWS, and leaves LAST_ITER,
+LAST_CYCLES, ITER_CYCLES, LAST_RESULT and STATE bit 0 as they were. A
+partition with the bit at 0 thus takes rounds as fast as they come, and the
+syndrome stream of the other partitions goes on: a partition can be taken
+out of service without stopping the cluster.
+
+The first window that a partition decodes after one or more skipped
+windows is decoded like the first window after a core reset: no decision
+of the window before it is folded in, so it adds the m(-1) variables on the
+M1 edge of round 0. Its round-0 detectors are the XOR of raw rounds 3w and
+3w-1 with nothing folded in. Windows after it are decoded as usual.
+
+Whether a ready window is decoded or skipped is decided in the cycle in
+which it is first ready and no window runs: the bit at 1 with the decoder
+pipeline idle starts it, the bit at 0 skips it; with the bit at 1 and the
+pipeline still busy, it waits, and is skipped if the bit is cleared before
+it starts.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
 - A register write and a window start in the same cycle: the window takes
-  the value before the write.
+  the value before the write. A write to CONTROL in the cycle that decides
+  a ready window likewise acts on the next window: the decision takes the
+  bit's value before the write.
 - Two ring accesses overlap only by refusal: the second gets status 0x02.
 - The candidate store's port: the result read at a window's end has
   priority over nothing else in that cycle, since no decision is written

@@ -51,7 +51,10 @@ folded into the detector bit, so the edge is absent: the lane takes it as
 magnitude 63, positive, decision 0.
 
 In the first window after a core reset there is no previous window, so
-raw round -1, the reference round, is as noisy as the rest. That window
+raw round -1, the reference round, is as noisy as the rest. The same holds
+for the first window decoded after a skipped one (a window that becomes
+ready while decoding is disabled, see the interface document, section
+Partition registers): no decision of round 3w-1 is folded in. Such a window
 adds 72 measurement variables m(-1, c), each with one check, on the M1 edge
 of round 0. They count in the weight like the other measurement variables
 and are never committed.
@@ -364,7 +367,8 @@ column for Z), and in the first window m(-1, 0) to m(-1, 2).
 
 Each macro's accesses in a window are given below, with o = 1 for a window
 that stops before the cap, f = 1 when in addition u <= N - 2, and w0 = 1 for
-the first window after a core reset (each 0 otherwise).
+the first window after a core reset or after a skipped window (each 0
+otherwise). A skipped window makes no macro access.
 
 ====================  ============================  ==============================
 macro                 reads                         writes

@@ -164,6 +164,11 @@ module bpd_partition (
     wire        loader_ready;
     wire        loader_pending;
     wire [71:0] fold_bits;
+    wire        window_skip;
+
+    // a skipped window folds with no committed measurement
+    wire        loader_fold = result_ready | window_skip;
+    wire [71:0] loader_fold_bits = fold_bits & {72{~window_skip}};
     wire [2:0]  row_round;
     wire [3:0]  row_col;
     wire [5:0]  issue_det;
@@ -177,8 +182,8 @@ module bpd_partition (
         .syn_ready    (syn_ready),
         .store_enable (store_enable),
         .window_start (window_start),
-        .fold         (result_ready),
-        .fold_bits    (fold_bits),
+        .fold         (loader_fold),
+        .fold_bits    (loader_fold_bits),
         .window_ready (loader_ready),
         .buffered     (buffered),
         .pending      (loader_pending),
@@ -236,6 +241,7 @@ module bpd_partition (
         .window_start      (window_start),
         .window_active     (window_active),
         .can_start         (can_start),
+        .window_skip       (window_skip),
         .window0           (window0),
         .win_offset        (win_offset),
         .win_lambda_d      (win_lambda_d),

@@ -21,6 +21,7 @@ module bpd_relay (
     output wire        window_start,
     output wire        window_active,
     output wire        can_start,
+    output wire        window_skip,
     output reg         window0,
 
     output reg  [2:0]  win_offset,
@@ -83,6 +84,9 @@ module bpd_relay (
 
     assign can_start = ~active & cfg_enable & loader_ready;
     assign window_start = can_start & pipe_idle;
+
+    // with decoding disabled, a ready window is folded away undecoded
+    assign window_skip = ~active & ~cfg_enable & loader_ready;
     assign window_active = active;
 
     // row issue, stage A
@@ -154,6 +158,9 @@ module bpd_relay (
                 active <= 1'b0;
                 stopped <= 1'b0;
                 window0 <= 1'b0;
+                window_number <= window_number + 16'd1;
+            end else if (window_skip) begin
+                window0 <= 1'b1;
                 window_number <= window_number + 16'd1;
             end else if (stop_now) begin
                 stopped <= 1'b1;
