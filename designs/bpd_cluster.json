@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=framing",
-      "+test=resets"
+      "+test=resets",
+      "+test=skip"
     ],
     "timescale": "1ns/1ps"
   },

@@ -57,7 +57,9 @@
       "+test=registers",
       "+test=relay",
       "+test=wake",
-      "+test=reset"
+      "+test=reset",
+      "+test=skip",
+      "+test=skip_burst"
     ],
     "timescale": "1ns/1ps"
   },

@@ -533,25 +533,35 @@ class WindowOutcome:
     packet: list
 
 
-def run_stream(rounds, config, code_type, partition=0, keep_values=False, last_window=None):
-    """Decode every complete window of a raw round stream, as the partition does after a reset."""
+def run_stream(rounds, config, code_type, partition=0, keep_values=False, last_window=None, skipped=()):
+    """Decode every complete window of a raw round stream, as the partition does after a reset.
+
+    Windows whose numbers are in skipped become ready while decoding is disabled. They give no
+    outcome, and the next decoded window is decoded as a first window with nothing folded in.
+    """
     outcomes = []
     if not config.enable:
         return outcomes
     fold = 0
+    first = True
     total = window_count(len(rounds))
     if last_window is not None:
         total = min(total, last_window + 1)
     for w in range(total):
+        if w in skipped:
+            fold = 0
+            first = True
+            continue
         detectors = window_detectors(rounds, w, fold)
-        result = decode_window(detectors, config, code_type, w == 0, keep_values)
+        result = decode_window(detectors, config, code_type, first, keep_values)
         outcomes.append(WindowOutcome(w, detectors, result, packet_words(result, w, partition)))
         fold = result.fold
+        first = False
     return outcomes
 
 
-def stream_packets(rounds, config, code_type, partition=0):
-    return [outcome.packet for outcome in run_stream(rounds, config, code_type, partition)]
+def stream_packets(rounds, config, code_type, partition=0, skipped=()):
+    return [outcome.packet for outcome in run_stream(rounds, config, code_type, partition, skipped=skipped)]
 
 
 # Case files
@@ -564,6 +574,17 @@ def read_hex(path):
             if line:
                 words.extend(int(token, 16) for token in line.split())
     return words
+
+
+def case_skipped(case_dir, partition=None):
+    """Skipped window numbers of a case, of one partition for a cluster case."""
+    path = os.path.join(case_dir, "skip.hex")
+    if not os.path.exists(path):
+        return set()
+    words = read_hex(path)
+    if partition is None:
+        return set(words)
+    return {word & 0xFFFF for word in words if word >> 16 == partition}
 
 
 def load_case(case_dir, partition=None):
@@ -602,11 +623,14 @@ def round_words(decision, window0):
 
 def print_trace(case_dir, window, partition=None, decisions=False, variable=None, out=sys.stdout):
     code_type, config, rounds = load_case(case_dir, partition)
+    skipped = case_skipped(case_dir, partition)
     outcomes = run_stream(rounds, config, code_type, partition or 0, variable is not None,
-                          last_window=window)
-    if window >= len(outcomes):
-        raise SystemExit("%s has %d windows" % (case_dir, len(outcomes)))
-    outcome = outcomes[window]
+                          last_window=window, skipped=skipped)
+    if window in skipped:
+        raise SystemExit("%s skips window %d" % (case_dir, window))
+    if not outcomes or outcomes[-1].window != window:
+        raise SystemExit("%s has %d windows" % (case_dir, window_count(len(rounds))))
+    outcome = outcomes[-1]
     result = outcome.result
     print("case %s window %d: %s type, first window %s, %d detectors set"
           % (case_dir, window, TYPE_NAMES[code_type], "yes" if result.window0 else "no",

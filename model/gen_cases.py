@@ -75,13 +75,13 @@ def write_words(path, words, digits, note):
 
 def clear_case(case_dir):
     os.makedirs(case_dir, exist_ok=True)
-    for name in ("meta.hex", "config.hex", "rounds.hex", "expect.hex"):
+    for name in ("meta.hex", "config.hex", "rounds.hex", "expect.hex", "skip.hex"):
         path = os.path.join(case_dir, name)
         if os.path.exists(path):
             os.remove(path)
 
 
-def write_partition_case(out, name, code_type, writes, rounds, outcomes):
+def write_partition_case(out, name, code_type, writes, rounds, outcomes, skipped=()):
     case_dir = os.path.join(out, name)
     clear_case(case_dir)
     packets = [word for outcome in outcomes for word in outcome.packet]
@@ -95,16 +95,20 @@ def write_partition_case(out, name, code_type, writes, rounds, outcomes):
                 "raw rounds from round -1, check (i,j) at bit 6i+j")
     write_words(os.path.join(case_dir, "expect.hex"), packets, 16,
                 "per packet: header, frame 63:0, frame 127:64, frame 143:128")
+    if skipped:
+        write_words(os.path.join(case_dir, "skip.hex"), sorted(skipped), 4,
+                    "windows skipped with decoding disabled")
 
 
-def write_cluster_case(out, name, writes, streams, outcomes):
+def write_cluster_case(out, name, writes, streams, outcomes, skipped=()):
     case_dir = os.path.join(out, name)
     clear_case(case_dir)
     num_rounds = len(streams[0]) if streams else 0
-    per_partition = len(outcomes[0]) if outcomes else 0
+    per_partition = model.window_count(num_rounds) if skipped else len(outcomes[0]) if outcomes else 0
     meta = [len(writes), num_rounds, per_partition]
     write_words(os.path.join(case_dir, "meta.hex"), meta, 8,
-                "config writes, rounds, packets per partition")
+                "config writes, rounds, windows per partition, skipped ones in skip.hex" if skipped
+                else "config writes, rounds, packets per partition")
     if not num_rounds:
         return
     write_words(os.path.join(case_dir, "config.hex"),
@@ -116,6 +120,9 @@ def write_cluster_case(out, name, writes, streams, outcomes):
     packets = [word for p in range(PARTITIONS) for outcome in outcomes[p] for word in outcome.packet]
     write_words(os.path.join(case_dir, "expect.hex"), packets, 16,
                 "partition 0 packets in window order, then partitions 1 to 7")
+    if skipped:
+        write_words(os.path.join(case_dir, "skip.hex"), sorted((p << 16) | w for p, w in skipped), 6,
+                    "{partition[7:0], window[15:0]} skipped with decoding disabled")
 
 
 # Decoding functions
@@ -127,8 +134,8 @@ def configure(writes):
     return regs.config()
 
 
-def decode(code_type, writes, rounds, keep_values=False, partition=0):
-    return model.run_stream(rounds, configure(writes), code_type, partition, keep_values)
+def decode(code_type, writes, rounds, keep_values=False, partition=0, skipped=()):
+    return model.run_stream(rounds, configure(writes), code_type, partition, keep_values, skipped=skipped)
 
 
 def summary(outcomes):
@@ -543,6 +550,75 @@ def case_strengths(code_type, first_seed):
     return code_type, writes, rounds, outcomes
 
 
+def skip_probes(code_type, writes, rounds, skipped):
+    """Windows after a skip whose packet changes with the fold kept, and with no m(-1) variables.
+
+    Each list holds the first decoded window after a run of skipped windows that follows a decoded
+    one, so the fold of that decoded window is at hand.
+    """
+    config = configure(writes)
+    outcomes = decode(code_type, writes, rounds, skipped=skipped)
+    by_window = {o.window: o for o in outcomes}
+    stale, plain = [], []
+    for o in outcomes:
+        w = o.window
+        if w - 1 not in skipped:
+            continue
+        before = w - 1
+        while before in skipped:
+            before -= 1
+        if before < 0:
+            continue
+        fold = by_window[before].result.fold
+        if not fold:
+            continue
+        detectors = model.window_detectors(rounds, w, fold)
+        kept = model.decode_window(detectors, config, code_type, True)
+        if model.packet_words(kept, w) != o.packet:
+            stale.append(w)
+        second = model.decode_window(o.detectors, config, code_type, False)
+        if model.packet_words(second, w) != o.packet:
+            plain.append(w)
+    return outcomes, stale, plain
+
+
+PART_SKIPPED = {0, 1, 4, 8, 9}
+
+
+def case_skip():
+    # Decoding off from the reset to window 1, for window 4 after two decoded windows, and for
+    # windows 8 and 9. The windows before 4 and 8 must commit measurement decisions, and the windows
+    # after 4 and 9 must change both with that fold kept and with no m(-1) variables.
+    code_type, windows = 0, 12
+
+    def attempt(seed):
+        rounds = noisy_rounds(random.Random(seed), code_type, windows, 0.005, 0.008)
+        outcomes, stale, plain = skip_probes(code_type, [], rounds, PART_SKIPPED)
+        if stale != [5, 10] or plain != [5, 10]:
+            return None
+        running = [o for o in outcomes if o.window == 3][0]
+        if running.result.iterations < 2:
+            return None
+        return rounds, outcomes
+
+    rounds, outcomes = search("fold and first window matter after each skip", 1300, 200, attempt)
+    print("  windows 5 and 10 change with a stale fold and without m(-1)")
+    return code_type, [], rounds, outcomes
+
+
+LONG_SKIPPED = set(range(1030))
+
+
+def case_skip_long():
+    # Decoding off from the reset for 1030 windows, so skips run with bits 9 and 10 of the window
+    # number set, then two windows decoded.
+    code_type, windows = 1, 1032
+    rounds = noisy_rounds(random.Random(1500), code_type, windows, 0.005, 0.005)
+    outcomes = decode(code_type, [], rounds, skipped=LONG_SKIPPED)
+    assert [o.window for o in outcomes] == [1030, 1031] and outcomes[0].result.window0
+    return code_type, [], rounds, outcomes
+
+
 # Cluster cases
 
 def cluster_streams(seed, windows, p_data, p_meas):
@@ -550,11 +626,12 @@ def cluster_streams(seed, windows, p_data, p_meas):
     return [noisy_rounds(rng, p % 2, windows, p_data, p_meas) for p in range(PARTITIONS)]
 
 
-def cluster_decode(writes, streams):
+def cluster_decode(writes, streams, skipped=()):
     outcomes = []
     for p in range(PARTITIONS):
         own = [(addr, data) for target, addr, data in writes if target == p]
-        outcomes.append(decode(p % 2, own, streams[p], partition=p))
+        own_skipped = {w for q, w in skipped if q == p}
+        outcomes.append(decode(p % 2, own, streams[p], partition=p, skipped=own_skipped))
     return outcomes
 
 
@@ -623,6 +700,46 @@ def case_cluster_idle():
     return [], [], []
 
 
+ORDER_LATE = 3
+
+
+def case_cluster_order():
+    # Every window runs to its cap, 2 iterations in seven partitions and 6 in partition 3, so the
+    # seven request in one cycle and partition 3 some 290 cycles later.
+    writes = []
+    for p in range(PARTITIONS):
+        writes += [(p, model.REG_SOLUTIONS, 15), (p, model.REG_CAP, 6 if p == ORDER_LATE else 2)]
+    streams = cluster_streams(960, 3, 0.005, 0.005)
+    outcomes = cluster_decode(writes, streams)
+    for p, own in enumerate(outcomes):
+        assert all(o.result.iterations == (6 if p == ORDER_LATE else 2) for o in own), summary(own)
+    return writes, streams, outcomes
+
+
+SKIP_PARTITION = 5
+CLUSTER_SKIPPED = {(SKIP_PARTITION, w) for w in range(1, 6)}
+
+
+def case_cluster_skip():
+    # Partition 5 decodes window 0, skips windows 1 to 5, 15 rounds, more than its store and buffer
+    # hold, and decodes 6 and 7. Every window stops within 8 iterations, so the bench can send rounds
+    # 300 cycles apart. Window 0 of partition 5 commits measurement decisions, and its window 6
+    # changes with them kept and without m(-1).
+    def attempt(seed):
+        streams = cluster_streams(seed, 8, 0.003, 0.006)
+        outcomes = cluster_decode([], streams, CLUSTER_SKIPPED)
+        if any(o.result.iterations > 8 for own in outcomes for o in own):
+            return None
+        skipped = {w for _, w in CLUSTER_SKIPPED}
+        _, stale, plain = skip_probes(SKIP_PARTITION % 2, [], streams[SKIP_PARTITION], skipped)
+        if stale != [6] or plain != [6]:
+            return None
+        return streams, outcomes
+
+    streams, outcomes = search("partition %d window 6 depends on the skip" % SKIP_PARTITION, 970, 300, attempt)
+    return [], streams, outcomes, CLUSTER_SKIPPED
+
+
 PARTITION_CASES = {
     "part_x_basic": lambda: case_basic(0),
     "part_z_basic": lambda: case_basic(1),
@@ -635,6 +752,8 @@ PARTITION_CASES = {
     "part_meas_clip": case_meas_clip,
     "part_strengths_x": lambda: case_strengths(0, 1100),
     "part_strengths_z": lambda: case_strengths(1, 1000),
+    "part_skip": case_skip,
+    "part_skip_long": case_skip_long,
 }
 CLUSTER_CASES = {
     "cluster_basic": case_cluster_basic,
@@ -642,6 +761,8 @@ CLUSTER_CASES = {
     "cluster_typical": case_cluster_typical,
     "cluster_idle": case_cluster_idle,
     "cluster_strengths": case_cluster_strengths,
+    "cluster_order": case_cluster_order,
+    "cluster_skip": case_cluster_skip,
 }
 SEED_CASES = ("part_seed_a", "part_seed_b")
 ALL_CASES = list(PARTITION_CASES) + list(SEED_CASES) + list(CLUSTER_CASES)
@@ -669,7 +790,8 @@ def main(argv=None):
         if name in wanted:
             print("%s: searching" % name)
             code_type, writes, rounds, outcomes = build()
-            write_partition_case(out, name, code_type, writes, rounds, outcomes)
+            skipped = {"part_skip": PART_SKIPPED, "part_skip_long": LONG_SKIPPED}.get(name, ())
+            write_partition_case(out, name, code_type, writes, rounds, outcomes, skipped)
             report_partition(name, code_type, writes, rounds, outcomes)
 
     if any(name in wanted for name in SEED_CASES):
@@ -681,8 +803,8 @@ def main(argv=None):
     for name, build in CLUSTER_CASES.items():
         if name in wanted:
             print("%s: searching" % name)
-            writes, streams, outcomes = build()
-            write_cluster_case(out, name, writes, streams, outcomes)
+            writes, streams, outcomes, *skipped = build()
+            write_cluster_case(out, name, writes, streams, outcomes, *skipped)
             print("%s: %d writes, %d rounds, %d packets per partition"
                   % (name, len(writes), len(streams[0]) if streams else 0,
                      len(outcomes[0]) if outcomes else 0))

@@ -114,6 +114,31 @@ def measurement_fold():
 
 
 @test
+def skipped_window():
+    # Readout errors at raw rounds 2 and 5: window 0 commits the first, and with window 1 skipped
+    # window 2 takes the second as m(-1) with nothing of window 0 folded in.
+    rounds = [0] * 13
+    rounds[3] = 1 << 17
+    rounds[6] = 1 << 40
+    config = default_config()
+    plain = model.run_stream(rounds, config, 0)
+    assert model.run_stream(rounds, config, 0, skipped=set()) == plain
+    assert [o.window for o in plain] == [0, 1, 2]
+    outcomes = model.run_stream(rounds, config, 0, skipped={1})
+    assert [o.window for o in outcomes] == [0, 2]
+    assert outcomes[0] == plain[0] and outcomes[0].result.fold == 1 << 17
+    after = outcomes[1]
+    assert after.detectors == [1 << 40, 0, 0, 0, 0, 0]
+    assert after.result.window0 and after.result.decision == 1 << model.meas_var(-1, 40)
+    assert (after.packet[0] >> 8) & 0xFFFF == 2
+
+    # skipped from the reset on: the first decoded window is a first window too
+    outcomes = model.run_stream(rounds, config, 0, skipped={0, 1})
+    assert [o.window for o in outcomes] == [2] and outcomes[0] == after
+    assert model.run_stream(rounds, config, 0, skipped={0, 1, 2}) == []
+
+
+@test
 def packet_fields():
     config = default_config()
     detectors = single_error_detectors(0, 1, 1, 3, 2)

@@ -12,6 +12,10 @@ module bpd_cluster_tb;
   localparam int WINDOW_BUDGET = 2550;
   localparam int ROUND_INTERVAL = 850;
   localparam logic [63:0] ABORT_BEAT = 64'h0000_0000_0000_004F;
+  localparam int ORDER_INTERVAL = 250;
+  localparam int SKIP_INTERVAL = 300;
+  localparam int SKIP_PART = 5;
+  localparam int SKIP_BEAT_WAIT = 12;
 
   // ring commands and status codes
   localparam logic [7:0] CMD_WRITE = 8'h80;
@@ -82,8 +86,11 @@ module bpd_cluster_tb;
   logic [47:0] config_words [0:255];
   logic [71:0] round_words  [0:8191];
   logic [63:0] expect_words [0:8191];
+  logic [23:0] skip_words   [0:255];
   string       case_name = "";
-  int          n_config, n_rounds, n_packets;
+  int          n_config, n_rounds, n_packets, n_skipped, total_packets;
+  int          part_packets [PARTS];
+  int          part_first [PARTS];
 
   // syndrome source
   logic [64:0] syn_queue [$];
@@ -109,6 +116,9 @@ module bpd_cluster_tb;
   logic [64:0] last_cor_beat;
   longint      progress_cycle = 0;
   int          served [$];
+  bit          beat_watch = 1'b0;
+  int          beat_wait = 0;
+  int          beat_wait_worst = 0;
 
   // reset bookkeeping
   bit          core_armed = 1'b0;
@@ -184,6 +194,14 @@ module bpd_cluster_tb;
       if (last_cor_wait && core_rst_n && (cor_tvalid !== 1'b1 || {cor_tlast, cor_tdata} !== last_cor_beat))
         fail("correction beat changed or dropped before it was taken");
       if (cor_fire) take_beat(cor_tdata, cor_tlast);
+
+      // rounds paced for the partitions that decode are taken without a stall
+      if (beat_watch) begin
+        beat_wait = (syn_tvalid && syn_tready !== 1'b1) ? beat_wait + 1 : 0;
+        if (beat_wait > beat_wait_worst) beat_wait_worst = beat_wait;
+        if (beat_wait == SKIP_BEAT_WAIT + 1)
+          fail($sformatf("s_axis_syn_tready low for over %0d cycles with one partition disabled", SKIP_BEAT_WAIT));
+      end
     end
     last_cor_wait = core_armed && core_rst_n && cor_tvalid === 1'b1 && !cor_tready;
     last_cor_beat = {cor_tlast, cor_tdata};
@@ -219,11 +237,11 @@ module bpd_cluster_tb;
     end
     served.push_back(part);
     window = expect_next[part];
-    if (window >= n_packets) begin
+    if (window >= part_packets[part]) begin
       fail($sformatf("case %s: partition %0d sent an extra packet, header %h", case_name, part, packet_beats[0]));
       return;
     end
-    base = 4 * (part * n_packets + window);
+    base = 4 * (part_first[part] + window);
     bad = 1'b0;
     for (int i = 0; i < 4; i++) begin
       want = expect_words[base + i];
@@ -241,8 +259,8 @@ module bpd_cluster_tb;
     expect_next[part]++;
     packets_taken++;
     if (cycle + 1 > window_done_edge[window]) window_done_edge[window] = cycle + 1;
-    if (!bad && (expect_next[part] == n_packets || part == 0))
-      $display("case %s: partition %0d window %0d ok", case_name, part, window);
+    if (!bad && (expect_next[part] == part_packets[part] || part == 0))
+      $display("case %s: partition %0d window %0d ok", case_name, part, packet_beats[0][23:8]);
   endtask
 
   // syndrome driver
@@ -329,20 +347,45 @@ module bpd_cluster_tb;
     if (n_config > 0) $readmemh(case_file(name, "config.hex"), config_words);
     if (n_rounds > 0) $readmemh(case_file(name, "rounds.hex"), round_words);
     if (n_packets > 0) $readmemh(case_file(name, "expect.hex"), expect_words);
+    load_skipped(name);
     for (int i = 0; i < n_config; i++)
       if (config_words[i][47:40] > CLUSTER) begin
         halt($sformatf("case %s: config.hex line %0d unreadable", name, i));
       end
     if (config_words[n_config] !== '1 || round_words[8 * n_rounds] !== '1 ||
-        expect_words[4 * PARTS * n_packets] !== '1 || (n_rounds > 0 && round_words[8 * n_rounds - 1] === '1)) begin
+        expect_words[4 * total_packets] !== '1 || (n_rounds > 0 && round_words[8 * n_rounds - 1] === '1)) begin
       halt($sformatf("case %s: file lengths disagree with meta.hex", name));
     end
-    for (int i = 0; i < PARTS * n_packets; i++)
-      if (expect_words[4 * i] === '1 || expect_words[4 * i + 3] === '1 || expect_words[4 * i][3:0] != i / n_packets)
-      begin
-        halt($sformatf("case %s: expect.hex packet %0d unreadable", name, i));
-      end
+    for (int p = 0; p < PARTS; p++)
+      for (int i = part_first[p]; i < part_first[p] + part_packets[p]; i++)
+        if (expect_words[4 * i] === '1 || expect_words[4 * i + 3] === '1 || expect_words[4 * i][3:0] != p) begin
+          halt($sformatf("case %s: expect.hex packet %0d unreadable", name, i));
+        end
     $display("case %s: %0d config writes, %0d rounds, %0d windows per partition", name, n_config, n_rounds, n_packets);
+  endtask
+
+  // windows that the case skips, if it has a skip.hex, and where each partition's packets start
+  task automatic load_skipped(input string name);
+    int fd;
+    for (int i = 0; i < 256; i++) skip_words[i] = '1;
+    for (int p = 0; p < PARTS; p++) part_packets[p] = n_packets;
+    n_skipped = 0;
+    fd = $fopen(case_file(name, "skip.hex"), "r");
+    if (fd != 0) begin
+      $fclose(fd);
+      $readmemh(case_file(name, "skip.hex"), skip_words);
+      while (n_skipped < 255 && skip_words[n_skipped] !== '1) begin
+        if (skip_words[n_skipped][23:16] >= PARTS || skip_words[n_skipped][15:0] >= n_packets)
+          halt($sformatf("case %s: skip.hex line %0d unreadable", name, n_skipped));
+        part_packets[skip_words[n_skipped][23:16]]--;
+        n_skipped++;
+      end
+    end
+    total_packets = 0;
+    for (int p = 0; p < PARTS; p++) begin
+      part_first[p] = total_packets;
+      total_packets += part_packets[p];
+    end
   endtask
 
   // syndrome packets
@@ -641,11 +684,11 @@ module bpd_cluster_tb;
     ticks(50);
     expect_ring(CLUSTER, CL_DROPPED, 32'd0, what);
     expect_ring(CLUSTER, CL_ROUNDS, n_rounds, what);
-    expect_ring(CLUSTER, CL_RESULTS, PARTS * n_packets, what);
+    expect_ring(CLUSTER, CL_RESULTS, total_packets, what);
     ring_read(CLUSTER, CL_STATUS, value);
     if (value[0] || value[7:1] != 0 || value[31:16] != 0)
       fail($sformatf("%s: STATUS reads %h", what, value));
-    for (int p = 0; p < PARTS; p++) expect_ring(p[3:0], P_WINDOWS, n_packets, what);
+    for (int p = 0; p < PARTS; p++) expect_ring(p[3:0], P_WINDOWS, part_packets[p], what);
 
     // with every partition idle, the last iteration spans exactly the 81 cycles of the schedule
     for (int p = 0; p < PARTS; p++) expect_ring(p[3:0], P_ITER_CYCLES, ITERATION_CYCLES, what);
@@ -703,28 +746,21 @@ module bpd_cluster_tb;
     last = order[$];
   endfunction
 
-  // Every window of the strengths case runs to the cap, so partitions that
-  // start together request in one cycle. Partition 3 is held back for a few
-  // hundred cycles, so its packet leaves between those of the others and the
-  // next round-robin pass starts above it, with partition 7 and partitions
-  // below 3 meeting in that cycle.
+  // Every window of the order case runs to its cap, 2 iterations in all partitions but 3 and 6 in
+  // partition 3. With rounds 250 cycles apart, the seven start each window on the same syndrome packet
+  // and request in one cycle, and partition 3 requests alone some 290 cycles later. From window 1 on,
+  // the pass after partition 3 has partition 7 and partitions below 3 meeting.
   task automatic test_merger_order();
     int order [$];
     int last;
     string got, want;
-    load_case("cluster_strengths");
+    load_case("cluster_order");
     cor_mode = 0;
     syn_gap_max = 0;
     full_reset();
     apply_config();
-    ring_write(4'd3, P_CONTROL, 32'd0);
-    feed_background(0, n_rounds - 1, 0);
-
-    // release partition 3 once the others decode window 0
-    while (rounds_sent < 7) tick();
-    ticks(100);
-    ring_write(4'd3, P_CONTROL, 32'd1);
-    wait_windows(n_packets, 8000);
+    feed_background(0, n_rounds - 1, ORDER_INTERVAL);
+    wait_windows(n_packets, ORDER_INTERVAL * 4 + 8000);
     while (feeding) tick();
 
     // compare the packet order with the round-robin rule
@@ -1111,6 +1147,68 @@ module bpd_cluster_tb;
     $display("resets: the case decoded after the resets");
   endtask
 
+  // wait for the given number of packets from all partitions together
+  task automatic wait_taken(input int count, input int stall_limit, input string what);
+    progress_cycle = cycle;
+    while (taken_all() < count) begin
+      tick();
+      if (cycle - progress_cycle > stall_limit) begin
+        fail($sformatf("case %s: %s: no progress for %0d cycles, %0d rounds taken, %0d of %0d packets", case_name,
+                       what, stall_limit, rounds_sent, taken_all(), count));
+        return;
+      end
+    end
+  endtask
+
+  // Partition 5 decodes window 0, is disabled for windows 1 to 5 while the others decode them with
+  // rounds 300 cycles apart, and decodes windows 6 and 7 after it is enabled again. The 15 rounds of
+  // the disabled stretch are more than its store and buffer hold.
+  task automatic test_skip();
+    int others;
+    logic [31:0] value;
+    load_case("cluster_skip");
+    if (n_skipped != 5) halt("case cluster_skip: skip.hex is not windows 1 to 5 of partition 5");
+    for (int i = 0; i < n_skipped; i++)
+      if (skip_words[i] != {8'(SKIP_PART), 16'(i + 1)}) halt("case cluster_skip: skip.hex is not windows 1 to 5 of partition 5");
+    cor_mode = 0;
+    syn_gap_max = 0;
+    full_reset();
+    apply_config();
+
+    // window 0 everywhere
+    feed_rounds(0, 6, 0);
+    wait_taken(PARTS, 8000, "window 0");
+    ring_write(4'(SKIP_PART), P_CONTROL, 32'd0);
+
+    // windows 1 to 5 with partition 5 disabled: the stream keeps its pace
+    beat_wait = 0;
+    beat_wait_worst = 0;
+    beat_watch = 1'b1;
+    feed_rounds(7, 21, SKIP_INTERVAL);
+    others = PARTS + 5 * (PARTS - 1);
+    wait_taken(others, SKIP_INTERVAL * 4 + 8000, "windows 1 to 5");
+    beat_watch = 1'b0;
+    if (syn_queue.size() > 0) begin
+      fail($sformatf("skip: %0d syndrome beats not taken", syn_queue.size()));
+      return;
+    end
+    if (expect_next[SKIP_PART] != 1)
+      fail($sformatf("skip: partition %0d sent %0d packets while disabled", SKIP_PART, expect_next[SKIP_PART] - 1));
+    expect_ring(4'(SKIP_PART), P_WINDOWS, 32'd1, "skip: partition 5 disabled");
+    ring_read(CLUSTER, CL_STATUS, value);
+    if (value[8 + SKIP_PART]) fail($sformatf("skip: STATUS %h, partition %0d busy while disabled", value, SKIP_PART));
+    $display("skip: windows 1 to 5 decoded by seven partitions, rounds %0d cycles apart, tready low for at most %0d cycles",
+             SKIP_INTERVAL, beat_wait_worst);
+
+    // partition 5 again from window 6
+    ring_write(4'(SKIP_PART), P_CONTROL, 32'd1);
+    feed_rounds(22, n_rounds - 1, 0);
+    wait_taken(total_packets, 8000, "windows 6 and 7");
+    $display("skip: partition %0d resumed with window %0d as the model", SKIP_PART,
+             expect_words[4 * part_first[SKIP_PART] + 4][23:8]);
+    check_counters("skip");
+  endtask
+
   // run selection
   initial begin
     read_options();
@@ -1127,6 +1225,7 @@ module bpd_cluster_tb;
       "registers":    test_registers();
       "framing":      test_framing();
       "resets":       test_resets();
+      "skip":         test_skip();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     ticks(20);

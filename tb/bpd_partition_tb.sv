@@ -27,6 +27,7 @@ module bpd_partition_tb;
   localparam int ITERATION_CYCLES = 81;
   localparam int PASS_ROWS        = 72;
   localparam int LONG_STALL       = 70000;
+  localparam int SKIP_READY_WAIT  = 3;
 
   // clock, root gate and reset
   logic   core_clk = 1'b0;
@@ -83,8 +84,9 @@ module bpd_partition_tb;
   logic [39:0] config_words [0:255];
   logic [71:0] round_words  [0:4095];
   logic [63:0] expect_words [0:4095];
+  logic [15:0] skip_words   [0:2047];
   string       case_name = "";
-  int          n_config, n_rounds, n_packets, case_max_iter;
+  int          n_config, n_rounds, n_packets, case_max_iter, n_skipped;
 
   // stream state
   bit          syn_run = 1'b0;
@@ -124,6 +126,12 @@ module bpd_partition_tb;
   logic [63:0] pkt_header [0:1023];
   longint      progress_cycle = 0;
   int          pass_offset = -1;
+
+  // decoding disabled: rounds taken at once, no correction beat
+  bit          skip_watch = 1'b0;
+  bit          quiet_watch = 1'b0;
+  int          ready_wait = 0;
+  int          ready_wait_worst = 0;
 
   // access accounting, one window per correction packet
   int          access_window = 0;
@@ -211,6 +219,18 @@ module bpd_partition_tb;
       // held correction beat
       if (last_cor_wait && (cor_valid !== 1'b1 || {cor_last, cor_data} !== last_cor_beat))
         fail("correction beat changed or dropped before it was taken");
+
+      // a partition with decoding disabled takes every round within a few cycles and sends nothing
+      if (skip_watch) begin
+        ready_wait = (syn_valid && syn_ready !== 1'b1) ? ready_wait + 1 : 0;
+        if (ready_wait > ready_wait_worst) ready_wait_worst = ready_wait;
+        if (ready_wait == SKIP_READY_WAIT + 1)
+          fail($sformatf("syn_ready low for over %0d cycles with decoding disabled", SKIP_READY_WAIT));
+      end
+      if (quiet_watch && cor_valid === 1'b1) begin
+        fail("correction beat with decoding disabled");
+        quiet_watch = 1'b0;
+      end
 
       // register acknowledge two cycles after the capturing edge
       since_ack++;
@@ -327,6 +347,14 @@ module bpd_partition_tb;
     expect_writes[bpd_access::STORE] = 8 * passes;
   endtask
 
+  // The first window after a reset, and the first one decoded after a skip, add the m(-1) variables.
+  // A skip shows as a gap in the case's window numbers.
+  function automatic bit first_after_skip(input int index);
+    if (index == 0) return 1'b1;
+    if (index >= n_packets) return 1'b0;
+    return expect_words[4 * index][23:8] != expect_words[4 * (index - 1)][23:8] + 16'd1;
+  endfunction
+
   // compare the accesses since the last packet with the window whose packet starts now
   task automatic window_accesses();
     logic [63:0] header;
@@ -335,7 +363,7 @@ module bpd_partition_tb;
     bit first, zero_result, bad = 1'b0;
     header = cor_data;
     iterations = int'(header[31:24]);
-    first = access_window == 0;
+    first = first_after_skip(access_window);
 
     // A window copies CAP at its start, somewhere between the last packet and its first access. Take the
     // value at the last packet, or at the first access after a reset, so avoid CAP writes in that gap.
@@ -350,13 +378,13 @@ module bpd_partition_tb;
       got_writes = bpd_access::writes[i] - base_writes[i];
       if (got_reads != expect_reads[i] || got_writes != expect_writes[i]) begin
         fail($sformatf("case %s: window %0d (cap %0d, %0d iterations): %s took %0d reads and %0d writes, %s",
-                       case_name, access_window, cap, iterations, bpd_access::LABEL[i], got_reads, got_writes,
+                       case_name, header[23:8], cap, iterations, bpd_access::LABEL[i], got_reads, got_writes,
                        $sformatf("expected %0d and %0d", expect_reads[i], expect_writes[i])));
         bad = 1'b1;
       end
       if (bpd_access::unknown[i] != 0) begin
         fail($sformatf("case %s: window %0d: %s saw %0d clock edges with an unknown enable", case_name,
-                       access_window, bpd_access::LABEL[i], bpd_access::unknown[i]));
+                       header[23:8], bpd_access::LABEL[i], bpd_access::unknown[i]));
         bpd_access::unknown[i] = 0;
         bad = 1'b1;
       end
@@ -372,7 +400,7 @@ module bpd_partition_tb;
     end
     if (!bad)
       $display("case %s: window %0d accesses ok (reads/writes: posterior %0d/%0d, message %0d/%0d, store %0d/%0d)",
-               case_name, access_window, post_reads, post_writes, message_reads, message_writes,
+               case_name, header[23:8], post_reads, post_writes, message_reads, message_writes,
                expect_reads[bpd_access::STORE], expect_writes[bpd_access::STORE]);
     access_window++;
     access_open = 1'b0;
@@ -486,6 +514,7 @@ module bpd_partition_tb;
     if (n_config > 0) $readmemh(case_file(name, "config.hex"), config_words);
     $readmemh(case_file(name, "rounds.hex"), round_words);
     $readmemh(case_file(name, "expect.hex"), expect_words);
+    load_skipped(name);
     for (int i = 0; i < n_config; i++)
       if (config_words[i][39:32] > 63) begin
         halt($sformatf("case %s: config.hex line %0d unreadable", name, i));
@@ -501,6 +530,18 @@ module bpd_partition_tb;
     code_type = meta_words[0][0];
     $display("case %s: code type %0d, %0d config writes, %0d rounds, %0d windows, up to %0d iterations",
              name, code_type, n_config, n_rounds, n_packets, case_max_iter);
+  endtask
+
+  // windows that the case skips, if it has a skip.hex
+  task automatic load_skipped(input string name);
+    int fd;
+    for (int i = 0; i < 2048; i++) skip_words[i] = '1;
+    n_skipped = 0;
+    fd = $fopen(case_file(name, "skip.hex"), "r");
+    if (fd == 0) return;
+    $fclose(fd);
+    $readmemh(case_file(name, "skip.hex"), skip_words);
+    while (n_skipped < 2047 && skip_words[n_skipped] !== '1) n_skipped++;
   endtask
 
   // register access, one at a time
@@ -881,7 +922,7 @@ module bpd_partition_tb;
     logic [31:0] value, written;
     logic [31:0] patterns[5] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h1357_9BDF};
     logic [31:0] shadow[64];
-    int taken, worst_iter = 0;
+    int worst_iter = 0;
 
     load_case("part_workload");
     plain_reset();
@@ -918,24 +959,13 @@ module bpd_partition_tb;
     end
     $display("registers: read-only and unlisted addresses ok");
 
-    // decode disabled: rounds are taken, no window starts
+    // windows 0 to 2 as the case, then a CAP write during window 3
     plain_reset();
     apply_config(0);
-    reg_write_word(REG_CONTROL, 32'd0);
     syn_interval = 0;
     syn_gap_max = 0;
     syn_next_time = cycle;
     syn_run = 1'b1;
-    ticks(3000);
-    taken = syn_next;
-    reg_read(REG_STATE, value);
-    if (value[0] || pkt_next != 0 || beat_index != 0) fail("a window ran with CONTROL bit 0 clear");
-    if (taken != 10) fail($sformatf("%0d rounds taken with decoding disabled, expected 7 and three ahead", taken));
-    if (value !== 32'h0000_000C) fail($sformatf("STATE %h with three rounds buffered and no window", value));
-    $display("registers: decode disabled, %0d rounds taken, STATE %h", taken, value);
-    reg_write_word(REG_CONTROL, 32'd1);
-
-    // windows 0 to 2 as the case, then a CAP write during window 3
     while (pkt_next < 3) begin
       tick();
       if (cycle - progress_cycle > 10000) begin
@@ -1078,6 +1108,173 @@ module bpd_partition_tb;
     end
   endtask
 
+  // status registers that a skipped window leaves as they were
+  logic [31:0] kept_status [5];
+  localparam logic [5:0] KEPT_ADDR [5] = '{REG_WINDOWS, REG_LAST_ITER, REG_LAST_CYCLES, REG_ITER_CYCLES,
+                                           REG_LAST_RESULT};
+
+  task automatic keep_status();
+    foreach (KEPT_ADDR[i]) reg_read(KEPT_ADDR[i], kept_status[i]);
+  endtask
+
+  // let rounds in up to the given count
+  task automatic feed_to(input int total, input string what);
+    longint start = cycle;
+    syn_total = total;
+    while (syn_next < total) begin
+      tick();
+      if (cycle - start > 20000) begin
+        fail($sformatf("skip: %s: %0d of %0d rounds taken", what, syn_next, total));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_packet(input int count, input string what, inout int worst_iter_cycles);
+    longint start = cycle;
+    while (pkt_next < count) begin
+      tick();
+      if (cycle - start > 20000) begin
+        fail($sformatf("skip: %s: %0d of %0d packets", what, pkt_next, count));
+        return;
+      end
+    end
+    cross_check(count - 1, worst_iter_cycles);
+  endtask
+
+  // rounds go on with decoding disabled: watch syn_ready and the correction output
+  task automatic disabled_start();
+    ready_wait = 0;
+    ready_wait_worst = 0;
+    skip_watch = 1'b1;
+    quiet_watch = 1'b1;
+  endtask
+
+  // after the skipped windows: no window ran, the status is the one kept
+  task automatic disabled_end(input string what);
+    logic [31:0] value;
+    ticks(8);
+    skip_watch = 1'b0;
+    foreach (KEPT_ADDR[i]) begin
+      reg_read(KEPT_ADDR[i], value);
+      if (value !== kept_status[i])
+        fail($sformatf("skip: %s: register %0d reads %h, %h before the skipped windows", what, KEPT_ADDR[i],
+                       value, kept_status[i]));
+    end
+    reg_read(REG_STATE, value);
+    if (value[0]) fail($sformatf("skip: %s: STATE %h, a window runs with decoding disabled", what, value));
+    check_quiet($sformatf("skip: %s", what));
+    quiet_watch = 1'b0;
+    $display("skip: %s: %0d rounds taken, syn_ready low for at most %0d cycles, WINDOWS %0d, no packet",
+             what, syn_next, ready_wait_worst, kept_status[0]);
+  endtask
+
+  // offer one window's last round and write CONTROL with the strobe captured by the edge after the one
+  // that takes the round, so that the write lands in the cycle that decides the window
+  task automatic control_at_decision(input int round, input logic [31:0] control);
+    logic [31:0] value;
+    longint start = cycle;
+    syn_total = round + 1;
+    while (syn_next <= round) begin
+      tick();
+      if (cycle - start > 20000) begin
+        fail($sformatf("skip: round %0d not taken", round));
+        return;
+      end
+    end
+    reg_write_word(REG_CONTROL, control);
+    reg_read(REG_CONTROL, value);
+    if (value !== control) fail($sformatf("skip: CONTROL reads %h after writing %h", value, control));
+  endtask
+
+  // Decoding is off from the reset to window 1, is cleared while window 3 runs so that window 4 is
+  // skipped, and is off for windows 8 and 9. The writes that end the last two stretches land in the
+  // cycles that decide windows 7 and 9, which take the value before them. Rounds are offered the given
+  // number of cycles apart, 0 for every cycle.
+  task automatic test_skip(input int interval);
+    logic [31:0] value;
+    int worst_iter = 0;
+    string listed = "";
+    load_case("part_skip");
+    for (int i = 0; i < n_skipped; i++) listed = {listed, $sformatf(" %0d", skip_words[i])};
+    if (listed != " 0 1 4 8 9") halt($sformatf("case part_skip: skip.hex lists windows%s, not 0 1 4 8 9", listed));
+    cor_mode = 0;
+    plain_reset();
+    apply_config(0);
+    reg_write_word(REG_CONTROL, 32'd0);
+    syn_interval = interval;
+    syn_gap_max = 0;
+    syn_next_time = cycle;
+    syn_total = 0;
+    syn_run = 1'b1;
+
+    // windows 0 and 1 skipped from the reset
+    keep_status();
+    disabled_start();
+    feed_to(12, "from the reset");
+    disabled_end("windows 0 and 1");
+
+    // windows 2 and 3 decoded, the bit cleared while window 3 runs
+    reg_write_word(REG_CONTROL, 32'd1);
+    feed_to(19, "windows 2 and 3");
+    wait_packet(1, "window 2", worst_iter);
+    wait_running("window 3");
+    reg_write_word(REG_CONTROL, 32'd0);
+    reg_read(REG_STATE, value);
+    if (!value[0]) fail("skip: window 3 finished before the CONTROL write was acknowledged");
+    wait_packet(2, "window 3", worst_iter);
+    keep_status();
+    disabled_start();
+    feed_to(21, "window 4");
+    disabled_end("window 4");
+
+    // windows 5 and 6 decoded, the bit cleared in the cycle that decides window 7
+    reg_write_word(REG_CONTROL, 32'd1);
+    feed_to(27, "windows 5 and 6");
+    wait_packet(3, "window 5", worst_iter);
+    wait_packet(4, "window 6", worst_iter);
+    ticks(200);
+    control_at_decision(27, 32'd0);
+    feed_to(31, "window 7");
+    wait_packet(5, "window 7", worst_iter);
+    keep_status();
+    disabled_start();
+    feed_to(33, "window 8");
+    disabled_end("window 8");
+
+    // the bit set in the cycle that decides window 9, so window 9 is skipped too
+    disabled_start();
+    control_at_decision(33, 32'd1);
+    disabled_end("window 9");
+    feed_to(n_rounds, "windows 10 and 11");
+    wait_packet(6, "window 10", worst_iter);
+    wait_packet(7, "window 11", worst_iter);
+    syn_run = 1'b0;
+    check_quiet("skip: end");
+    $display("skip: rounds %0d cycles apart, windows 0, 1, 4, 8 and 9 skipped, the others as the model",
+             interval > 0 ? interval : 1);
+
+    // 1030 windows skipped from the reset, so the window number passes 512 and 1024 in skips
+    load_case("part_skip_long");
+    if (n_skipped != 1030 || skip_words[0] != 0 || skip_words[1029] != 1029)
+      halt("case part_skip_long: skip.hex is not windows 0 to 1029");
+    plain_reset();
+    reg_write_word(REG_CONTROL, 32'd0);
+    syn_interval = interval;
+    syn_next_time = cycle;
+    syn_total = 0;
+    syn_run = 1'b1;
+    keep_status();
+    disabled_start();
+    feed_to(3 * 1029 + 7, "windows 0 to 1029");
+    disabled_end("windows 0 to 1029");
+    reg_write_word(REG_CONTROL, 32'd1);
+    feed_to(n_rounds, "windows 1030 and 1031");
+    wait_packet(1, "window 1030", worst_iter);
+    wait_packet(2, "window 1031", worst_iter);
+    syn_run = 1'b0;
+  endtask
+
   // run selection
   initial begin
     read_options();
@@ -1099,6 +1296,8 @@ module bpd_partition_tb;
       "relay":        test_relay();
       "wake":         test_wake();
       "reset":        test_reset();
+      "skip":         test_skip(2);
+      "skip_burst":   test_skip(0);
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     ticks(20);
