@@ -39,10 +39,15 @@ module bpd_loader (
     reg [215:0] buffer;
 
     wire accept = syn_valid & syn_ready;
-    wire intake_move = intake_valid & ~fold;
+    wire intake_move = intake_valid;
     wire take_reference = intake_move & ~have_reference;
     wire take_round = intake_move & have_reference;
-    wire to_store = take_round & ~locked & (fill != 3'd6);
+
+    // A round that moves in with a fold goes behind the shifted rounds, so
+    // the intake never holds a round while the next one is accepted.
+    wire [2:0] fill_base = fold ? (3'd3 + {1'b0, count}) : fill;
+    wire [1:0] count_base = fold ? 2'd0 : count;
+    wire to_store = take_round & (fold | ~locked) & (fill_base != 3'd6);
     wire to_buffer = take_round & ~to_store;
 
     wire [71:0] detectors = intake_data ^ last_raw;
@@ -57,22 +62,20 @@ module bpd_loader (
 
     always @(*) begin
         locked_next = locked;
-        fill_next = fill;
-        count_next = count;
+        fill_next = fill_base;
+        count_next = count_base;
         if (fold) begin
             locked_next = 1'b0;
-            fill_next = 3'd3 + {1'b0, count};
-            count_next = 2'd0;
         end else if (window_start) begin
             locked_next = 1'b1;
         end
         if (to_store) begin
-            fill_next = fill + 3'd1;
+            fill_next = fill_base + 3'd1;
         end
         if (to_buffer) begin
-            count_next = count + 2'd1;
+            count_next = count_base + 2'd1;
         end
-        intake_next = (intake_valid & ~intake_move) | accept;
+        intake_next = accept;
     end
 
     // free places for rounds after this cycle
@@ -122,9 +125,10 @@ module bpd_loader (
             store[143:72] <= store[359:288];
             store[215:144] <= store[431:360];
             store[431:216] <= buffer;
-        end else if (to_store) begin
+        end
+        if (to_store) begin
             for (row = 0; row < 6; row = row + 1) begin
-                if (fill == row[2:0]) begin
+                if (fill_base == row[2:0]) begin
                     store[row * 72 +: 72] <= detectors;
                 end
             end
@@ -137,7 +141,7 @@ module bpd_loader (
     always @(posedge store_clk) begin
         if (to_buffer) begin
             for (entry = 0; entry < 3; entry = entry + 1) begin
-                if (count == entry[1:0]) begin
+                if (count_base == entry[1:0]) begin
                     buffer[entry * 72 +: 72] <= detectors;
                 end
             end
