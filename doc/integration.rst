@@ -393,6 +393,21 @@ bounds the setup of ``core_rst_n`` and ``ring_rst_n`` without the clock
 latency, so the check prints and does not judge those two ports. The
 figures of every corner are in the run record of R5, V1 and RL1.
 
+Taking a partition out of service
+---------------------------------
+
+To stop a partition decoding, write 0 to its CONTROL register (bit 0) over
+the ring. A window that runs finishes and sends its packet. From then on
+each window that becomes ready is skipped: the partition keeps taking its
+rounds at the stream's rate, sends nothing, and the other seven partitions
+go on as before. Write 1 to take it back into service. Its next packet
+carries the stream's window number, so the gap in that partition's window
+numbers shows which windows were skipped, and its first window after the
+gap is decoded without the previous window's decisions, as after a core
+reset. The frame updates of skipped windows are missing, so the frame of
+that code module must be restarted or rebuilt by your software (Foamflower-BPD
+interface, Partition registers).
+
 Known limitations
 -----------------
 
@@ -404,10 +419,6 @@ Known limitations
   3.71% (VSS) in run C10, against 0.84% and 0.90% with the split pins in
   run R5. The split pins need a via stack at every M7 crossing of every
   copy's M6 straps, and the grid-via count finds all 5,200.
-- Decoding cannot be turned off for long. A partition whose CONTROL bit 0
-  is 0 fills its round store and then holds its round input, which stops
-  the syndrome stream of all eight partitions (Foamflower-BPD interface,
-  Partition registers).
 - Hold across the two levels is thin at FF: flat timing, which reads both
   netlists with each copy's parasitics, finds +9.4 ps (run R5; +2.0 ps in
   R3, before the port input hold buffers).

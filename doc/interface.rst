@@ -262,10 +262,14 @@ skipped: in the first cycle in which its six rounds are in the store, no
 window runs and the bit is 0, the partition shifts the store by three
 rounds as at the end of a decoded window, folds no measurement decision
 into the next window's round-0 detectors, and sends no packet. A skipped
-window takes the clock edge after the one that moved its last round into
-the store, which that round's ``clk_req`` already holds. It counts in the
+window is skipped at the edge after the one at which its sixth round
+enters the store (edge k+2 where that round is accepted at edge k), an edge
+that the round's own ``clk_req`` holds. It counts in the
 packets' window number but not in WINDOWS, and leaves LAST_ITER,
-LAST_CYCLES, ITER_CYCLES, LAST_RESULT and STATE bit 0 as they were. A
+LAST_CYCLES, ITER_CYCLES, LAST_RESULT and STATE bit 0 as they were. Like
+the fold at a decoded window's end, it moves the buffered rounds into the
+store, so STATE bits 3:2 then read 0, or 1 where the buffer was full and a
+round came in on that edge. A
 partition with the bit at 0 thus takes rounds as fast as they come, and the
 syndrome stream of the other partitions goes on: a partition can be taken
 out of service without stopping the cluster.
@@ -276,11 +280,12 @@ of the window before it is folded in, so it adds the m(-1) variables on the
 M1 edge of round 0. Its round-0 detectors are the XOR of raw rounds 3w and
 3w-1 with nothing folded in. Windows after it are decoded as usual.
 
-Whether a ready window is decoded or skipped is decided in the cycle in
-which it is first ready and no window runs: the bit at 1 with the decoder
-pipeline idle starts it, the bit at 0 skips it; with the bit at 1 and the
-pipeline still busy, it waits, and is skipped if the bit is cleared before
-it starts.
+Whether a ready window is decoded or skipped is decided at the first edge
+at which it is ready and no window runs. With the bit at 1 and the decoder pipeline
+idle the window starts, and with the bit at 0 it is skipped. With the bit
+at 1 and the pipeline still busy it waits, and is skipped if the bit is
+cleared before it starts. A register write whose strobe is captured at
+edge j changes the register at edge j+1.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

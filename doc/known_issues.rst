@@ -24,11 +24,6 @@ Design
 - Status 0x11 (fetch while the access is in progress) and 0x02 are reached
   only when ``core_clk`` is held; at the specified clocks an access
   completes before the next frame's status byte.
-- A partition with CONTROL bit 0 at 0 starts no window but still fills its
-  round store and buffer, and then holds ``syn_ready`` low, which stops the
-  syndrome stream of every partition (13 packets in the first version of
-  the ROUNDS bench, run RB1's record). Decoding can be turned off only
-  briefly; no partition can be taken out of service this way.
 - Synthesis infers many clock gates (about 480 in the partition and 650 in
   the top), which the clock tree must balance.
 - Every flop costs an inverter in ASAP7, since only the QN-output flops have
