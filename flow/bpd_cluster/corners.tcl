@@ -40,20 +40,56 @@ proc view_insertion {file} {
 }
 
 # Middle of the earliest and latest register arrival that a partition view
-# gives past its clock pin, at the smallest clock slew, in ps
-proc view_insertion_mid {file} {
-    set in [open $file]
+# gives past its clock pin, at the slew on that pin, in ps
+# The tables are read once a view and interpolated in slew, as the layout
+# targets judge them.
+proc view_tree_mid {file slew} {
+    global view_tree_tables
+    if {![info exists view_tree_tables($file)]} {
+        set in [open $file]
+        set text [read $in]
+        close $in
+        set tables {}
+        foreach type {min_clock_tree_path max_clock_tree_path} {
+            set pattern [string map [list TYPE $type] {timing_type : TYPE;[^\}]*?cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)}]
+            if {![regexp $pattern $text -> template values]} { error "corners: no $type in $file" }
+            set axis [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*?index_1\("([^"]*)"\)}]
+            if {![regexp $axis $text -> index]} { error "corners: no template $template in $file" }
+            lappend tables [split $index ,] [split $values ,]
+        }
+        set view_tree_tables($file) $tables
+    }
+    set delays {}
+    foreach {index values} $view_tree_tables($file) {
+        set i 1
+        while {$i < [llength $index] - 1 && [lindex $index $i] < $slew} { incr i }
+        lassign [lrange $index [expr {$i - 1}] $i] x0 x1
+        lassign [lrange $values [expr {$i - 1}] $i] y0 y1
+        lappend delays [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
+}
+
+# Run a script with the late derate at 1, then put back the SDC's derates
+# Stage balance is judged on nominal delays: the derate stretches the long
+# path to a spine stage more than the short one to a partition's pin.
+proc nominal_timing {script} {
+    global flow_sdc
+    set_timing_derate -late 1.0 -cell_delay
+    set_timing_derate -late 1.0 -net_delay
+    set failed [catch {uplevel 1 $script} result]
+    set in [open $flow_sdc]
     set text [read $in]
     close $in
-    set firsts {}
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set pattern [string map [list TYPE $type] {timing_type : TYPE;[^\}]*?values\("([0-9.]+)"?,}]
-        if {![regexp $pattern $text -> first]} {
-            error "corners: no $type in $file"
-        }
-        lappend firsts $first
-    }
-    expr {([lindex $firsts 0] + [lindex $firsts 1]) / 2.0}
+    foreach line [regexp -all -inline -line {^set_timing_derate .*$} $text] { eval $line }
+    if {$failed} { error $result }
+    return $result
+}
+
+# Nominal late arrival of partition INDEX's registers, in ps
+proc partition_inside {index view} {
+    set pin [get_pins u_part$index/core_clk]
+    expr {[get_property $pin arrival_max_rise] + [view_tree_mid $view [get_property $pin slew_max_rise]]}
 }
 
 # Root gates of the partitions
@@ -83,26 +119,33 @@ proc below_tap {net tap} {
 
 # How far, in ps, a tap's spine stages arrive ahead of the registers of the
 # partitions whose root gates hang on it; "" for a tap without both
-proc spine_offset {tap view_mid} {
+# Each stage counts against its own partition, and the tap is judged by the
+# middle of its earliest and latest stage, since a buffer at its head moves
+# them all and the limit is on the worst.
+proc spine_offset {tap view} {
     set gates [root_gates]
-    set partitions {}
+    set indices {}
     foreach iterm [$tap getITerms] {
         set gate [$iterm getInst]
-        if {$gate in $gates && [regexp {u_root_gate([0-9]+)} [$gate getName] -> index]} {
-            lappend partitions [get_pins u_part$index/core_clk]
+        if {$gate in $gates && [regexp {u_root_gate([0-9]+)} [$gate getName] -> index]} { lappend indices $index }
+    }
+    if {![llength $indices]} { return "" }
+    set offsets [nominal_timing {
+        set offsets {}
+        foreach index $indices {
+            set inside [partition_inside $index $view]
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {![regexp "^(u_syn_tap|u_cor_stage|u_reg_stage)$index\[./\]" [$inst getName]]} continue
+                if {[string match ICG* [[$inst getMaster] getName]]} continue
+                set clock [$inst findITerm CLK]
+                if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![below_tap [$clock getNet] $tap]} continue
+                lappend offsets [expr {$inside - [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+            }
         }
-    }
-    set spine {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![regexp {^(u_syn_tap|u_cor_stage|u_reg_stage|u_root_gate)[0-9]} [$inst getName]]} continue
-        if {[string match ICG* [[$inst getMaster] getName]]} continue
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![below_tap [$clock getNet] $tap]} continue
-        lappend spine [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    }
-    if {![llength $partitions] || ![llength $spine]} { return "" }
-    set inside [lmap pin $partitions { expr {[get_property $pin arrival_max_rise] + $view_mid} }]
-    expr {[tcl::mathop::+ {*}$inside] / double([llength $inside]) - [tcl::mathop::+ {*}$spine] / double([llength $spine])}
+        set offsets
+    }]
+    if {![llength $offsets]} { return "" }
+    expr {([tcl::mathfunc::min {*}$offsets] + [tcl::mathfunc::max {*}$offsets]) / 2.0}
 }
 
 # Put one buffer at the head of a tap's tree, leaving its root gates on the tap

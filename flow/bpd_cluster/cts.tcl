@@ -210,17 +210,16 @@ global_connect
 # partition's registers lie the view's insertion delay beyond its clock pin.
 # The spine stages, whose paths cross into the partitions, are then the
 # earlier ones, so a buffer at a time goes in at the head of a tap's tree
-# until the mean arrival of its spine stages meets that of its partitions'
-# registers within half a stage. The repair round after routing trims this
-# on extracted wires.
+# until its spine stages centre on their partitions' registers within half a
+# stage. The repair round after routing trims this on extracted wires.
 foreach {iterm net} $gate_taps { $iterm connect $net }
 estimate_parasitics -placement
-set view_mid [view_insertion_mid $partition_timing_views/bpd_partition_ss.lib]
+set partition_view $partition_timing_views/bpd_partition_ss.lib
 set delay_buffer BUFx4_ASAP7_75t_R
 set added 0
 foreach net $tap_nets {
     for {set round 0} {$round < 24} {incr round} {
-        set offset [spine_offset $net $view_mid]
+        set offset [spine_offset $net $partition_view]
         if {$offset eq ""} break
         puts [format "cts: %s round %d, spine stages %.1f ps ahead of the partitions' registers" [$net getName] $round $offset]
         if {$offset < 12.0} break

@@ -27,7 +27,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # The tree stage balances on placement estimates. One buffer is worth about
 # 33 ps at SS, so each tap gets as many as bring its stages within half a
 # buffer of its partitions' registers.
-set view_mid [view_insertion_mid $partition_timing_views/bpd_partition_ss.lib]
+set partition_view $partition_timing_views/bpd_partition_ss.lib
 set taps {}
 foreach gate [root_gates] {
     set tap [[$gate findITerm CLK] getNet]
@@ -35,7 +35,7 @@ foreach gate [root_gates] {
 }
 set trims {}
 foreach tap $taps {
-    set offset [spine_offset $tap $view_mid]
+    set offset [spine_offset $tap $partition_view]
     if {$offset eq ""} continue
     set count [expr {max(0, int(round($offset / 33.0)))}]
     puts [format "eco: %s spine stages %.1f ps ahead of the partitions' registers, %d buffers" [$tap getName] $offset $count]
@@ -102,15 +102,17 @@ dict for {name arrival} $port_pins {
 # early (run C12: u_syn_tap0's round counter 73 ps ahead of u_part0), so
 # its clock gets buffers in the next round too.
 set spine_early 0
-foreach partition [get_cells -filter "ref_name == bpd_partition" u_part*] {
-    set index [string range [get_full_name $partition] 6 end]
-    set inside [expr {[get_property [get_pins u_part$index/core_clk] arrival_max_rise] + $view_mid}]
-    foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-        if {![regexp "^(u_syn_tap|u_cor_stage|u_reg_stage)$index\[./\]" [get_full_name $pin]]} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival < $inside - 30.0} {
-            note_early [get_full_name $pin] [expr {$inside - 30.0 - $arrival}]
-            incr spine_early
+nominal_timing {
+    foreach partition [get_cells -filter "ref_name == bpd_partition" u_part*] {
+        set index [string range [get_full_name $partition] 6 end]
+        set inside [partition_inside $index $partition_view]
+        foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+            if {![regexp "^(u_syn_tap|u_cor_stage|u_reg_stage)$index\[./\]" [get_full_name $pin]]} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival < $inside - 30.0} {
+                note_early [get_full_name $pin] [expr {$inside - 30.0 - $arrival}]
+                incr spine_early
+            }
         }
     }
 }
