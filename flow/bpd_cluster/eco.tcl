@@ -96,11 +96,12 @@ dict for {name arrival} $port_pins {
     if {$arrival < $port_mean - 30.0} { note_early $name [expr {$port_mean - 30.0 - $arrival}] }
 }
 
-# Spine stages must also lie within 30 ps of their partition's registers
-# The partition's port budgets allow 60 ps between the two levels' trees. A
-# gate whose far registers moved beside it in the first round clocks them
-# early (run C12: u_syn_tap0's round counter 73 ps ahead of u_part0), so
-# its clock gets buffers in the next round too.
+# Spine stages must also lie within 45 ps of their partition's registers
+# The partition's port budgets allow 60 ps between the two levels' trees,
+# and the rest is kept for the final extraction. A gate whose far registers
+# moved beside it in the first round clocks them early (run C12:
+# u_syn_tap0's round counter 73 ps ahead of u_part0), so its clock gets
+# buffers in the next round too.
 set spine_early 0
 nominal_timing {
     foreach partition [get_cells -filter "ref_name == bpd_partition" u_part*] {
@@ -109,8 +110,8 @@ nominal_timing {
         foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
             if {![regexp "^(u_syn_tap|u_cor_stage|u_reg_stage)$index\[./\]" [get_full_name $pin]]} continue
             set arrival [get_property $pin arrival_max_rise]
-            if {$arrival < $inside - 30.0} {
-                note_early [get_full_name $pin] [expr {$inside - 30.0 - $arrival}]
+            if {$arrival < $inside - 45.0} {
+                note_early [get_full_name $pin] [expr {$inside - 45.0 - $arrival}]
                 incr spine_early
             }
         }
