@@ -161,6 +161,14 @@ dict for {gate need} $early_gates {
             -net_name clock_late_net
     }
 }
+
+# Count the port budgets again from the tree as it now stands
+# The clock buffers above move the mean arrival that the budgets count
+# from; repaired against the old mean, m_axis_cor_tready came out 19.6 ps
+# short into the merger's output gate at the final stage.
+stage_constrain
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 repair_design
 repair_timing -setup -setup_margin 15
 repair_timing -hold -hold_margin 10
