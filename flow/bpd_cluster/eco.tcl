@@ -102,6 +102,19 @@ dict for {name arrival} $port_pins {
 # moved beside it in the first round clocks them early (run C12:
 # u_syn_tap0's round counter 73 ps ahead of u_part0), so its clock gets
 # buffers in the next round too.
+# Each stage is judged with its tap's trim above already counted, or a
+# register that the trim brings in gets a buffer of its own as well (u_part4's
+# stages came out 67.5 ps late).
+set trim_delay [dict create]
+foreach gate [root_gates] {
+    regexp {u_root_gate([0-9]+)} [$gate getName] -> index
+    set tap [[$gate findITerm CLK] getNet]
+    set count 0
+    foreach {trimmed buffers} $trims {
+        if {$trimmed eq $tap} { set count $buffers }
+    }
+    dict set trim_delay $index [expr {33.0 * $count}]
+}
 set spine_early 0
 nominal_timing {
     foreach partition [get_cells -filter "ref_name == bpd_partition" u_part*] {
@@ -109,7 +122,7 @@ nominal_timing {
         set inside [partition_inside $index $partition_view]
         foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
             if {![regexp "^(u_syn_tap|u_cor_stage|u_reg_stage)$index\[./\]" [get_full_name $pin]]} continue
-            set arrival [get_property $pin arrival_max_rise]
+            set arrival [expr {[get_property $pin arrival_max_rise] + [dict get $trim_delay $index]}]
             if {$arrival < $inside - 45.0} {
                 note_early [get_full_name $pin] [expr {$inside - 45.0 - $arrival}]
                 incr spine_early
