@@ -59,7 +59,8 @@
       "+test=wake",
       "+test=reset",
       "+test=skip",
-      "+test=skip_burst"
+      "+test=skip_burst",
+      "+test=fold_burst"
     ],
     "timescale": "1ns/1ps"
   },

@@ -123,6 +123,7 @@ module bpd_partition_tb;
   int          extra_count = 0;
   logic [63:0] extra_header;
   longint      pkt_last_edge [0:1023];
+  longint      cor_rise_edge [0:1023];
   logic [63:0] pkt_header [0:1023];
   longint      progress_cycle = 0;
   int          pass_offset = -1;
@@ -276,7 +277,10 @@ module bpd_partition_tb;
       access_open = 1'b1;
       cap_first = cap_now;
     end
-    if (armed && core_rst_n && cor_valid === 1'b1 && !last_cor_valid) window_accesses();
+    if (armed && core_rst_n && cor_valid === 1'b1 && !last_cor_valid) begin
+      cor_rise_edge[pkt_next] = cycle;
+      window_accesses();
+    end
     last_cor_valid = core_rst_n && cor_valid === 1'b1;
     was_open = gate_open;
     if (gate_open) begin
@@ -1124,7 +1128,7 @@ module bpd_partition_tb;
     while (syn_next < total) begin
       tick();
       if (cycle - start > 20000) begin
-        fail($sformatf("skip: %s: %0d of %0d rounds taken", what, syn_next, total));
+        fail($sformatf("%s: %s: %0d of %0d rounds taken", test_name, what, syn_next, total));
         return;
       end
     end
@@ -1135,7 +1139,7 @@ module bpd_partition_tb;
     while (pkt_next < count) begin
       tick();
       if (cycle - start > 20000) begin
-        fail($sformatf("skip: %s: %0d of %0d packets", what, pkt_next, count));
+        fail($sformatf("%s: %s: %0d of %0d packets", test_name, what, pkt_next, count));
         return;
       end
     end
@@ -1275,6 +1279,97 @@ module bpd_partition_tb;
     syn_run = 1'b0;
   endtask
 
+  // The loader folds at the edge that ends the result read, the edge that raises cor_valid. A window
+  // that waits for its last round starts a fixed time after taking it and then runs 72 cycles a pass,
+  // so that edge is known in advance from the case's iterations once one window has been measured.
+  int fold_offset = -1;
+  int fold_pairs = 0;
+  int fold_hits = 0;
+
+  // Hold window w+1's rounds back, then offer two of them so that they are taken at the edge before
+  // window w's fold and at the fold itself. Odd windows have one round buffered ahead of the pair.
+  task automatic fold_case(input string name, inout int worst_iter);
+    int last, first, iterations, offset;
+    longint fold_edge, predicted;
+    bit paired;
+    string taken;
+    load_case(name);
+    cor_mode = 0;
+    plain_reset();
+    apply_config(0);
+    syn_interval = 0;
+    syn_gap_max = 0;
+    syn_next_time = cycle;
+    syn_total = 0;
+    syn_run = 1'b1;
+
+    for (int w = 0; w < n_packets; w++) begin
+      last = 3 * w + 6;
+      iterations = int'(expect_words[4 * w][31:24]);
+      first = last + 1 + w % 2;
+      paired = fold_offset >= 0 && first + 1 < n_rounds;
+
+      // let window w's rounds in, and the round ahead of an odd window's pair
+      feed_to(last + 1, $sformatf("case %s window %0d", name, w));
+      if (paired && w % 2 == 1) feed_to(last + 2, $sformatf("case %s round ahead of window %0d", name, w + 1));
+
+      // offer the pair at the predicted fold, then the rest of window w+1
+      if (paired) begin
+        predicted = syn_accept_edge[last] + PASS_ROWS * (iterations + 1) + fold_offset;
+        if (cycle >= predicted - 2) begin
+          fail($sformatf("fold_burst: case %s window %0d: too late to offer rounds for edge %0d", name, w,
+                         predicted));
+          return;
+        end
+        syn_next_time = predicted - 2;
+        syn_total = last + 4;
+        fold_pairs++;
+      end
+
+      // wait for the packet; after an unpaired fold, feed window w+1 so that it too waits for its last round
+      wait_packet(w + 1, $sformatf("case %s window %0d", name, w), worst_iter);
+      if (pkt_next <= w) return;
+      if (!paired) syn_total = last + 4 < n_rounds ? last + 4 : n_rounds;
+      fold_edge = cor_rise_edge[w];
+      offset = int'(fold_edge - syn_accept_edge[last]) - PASS_ROWS * (iterations + 1);
+
+      // take the offset from the first window, then hold every later one to it
+      if (fold_offset < 0) begin
+        fold_offset = offset;
+        $display("fold_burst: case %s window %0d folds %0d cycles after its last round, 72 a pass plus %0d",
+                 name, w, fold_edge - syn_accept_edge[last], offset);
+      end else if (offset != fold_offset) begin
+        fail($sformatf("fold_burst: case %s window %0d folds at 72 a pass plus %0d, expected plus %0d", name,
+                       w, offset, fold_offset));
+      end
+
+      // check that the pair was taken at the edge before the fold and at the fold
+      if (paired) begin
+        taken = $sformatf("case %s window %0d folds at edge %0d, raw rounds %0d and %0d taken at %0d and %0d",
+                          name, w, fold_edge, first - 1, first, syn_accept_edge[first], syn_accept_edge[first + 1]);
+        if (syn_accept_edge[first] == fold_edge - 1 && syn_accept_edge[first + 1] == fold_edge) begin
+          fold_hits++;
+          $display("fold_burst: %s", taken);
+        end else begin
+          fail($sformatf("fold_burst: %s", taken));
+        end
+      end
+    end
+    syn_run = 1'b0;
+    if (syn_next != n_rounds)
+      fail($sformatf("fold_burst: case %s: %0d of %0d rounds taken", name, syn_next, n_rounds));
+    check_quiet($sformatf("fold_burst: case %s", name));
+  endtask
+
+  task automatic test_fold_burst();
+    int worst_iter = 0;
+    fold_case("part_x_basic", worst_iter);
+    fold_case("part_z_basic", worst_iter);
+    $display("fold_burst: %0d of %0d pairs met a fold edge", fold_hits, fold_pairs);
+    if (fold_pairs != 7 || fold_hits != 7)
+      fail($sformatf("fold_burst: %0d of %0d pairs met a fold edge, expected 7 of 7", fold_hits, fold_pairs));
+  endtask
+
   // run selection
   initial begin
     read_options();
@@ -1298,6 +1393,7 @@ module bpd_partition_tb;
       "reset":        test_reset();
       "skip":         test_skip(2);
       "skip_burst":   test_skip(0);
+      "fold_burst":   test_fold_burst();
       default:        fail($sformatf("unknown test '%s'", test_name));
     endcase
     ticks(20);
