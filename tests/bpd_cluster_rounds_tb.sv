@@ -223,9 +223,8 @@ module bpd_cluster_rounds_tb;
       fail($sformatf("RESULTS reads %0d, %0d packets and %0d beats seen", sent, results, cor_beat));
   endtask
 
-  // Decoding stays on at its reset value. A partition that starts no window
-  // stops taking rounds once its store and buffer are full, which stalls the
-  // whole stream after a dozen packets.
+  // Decoding stays on at its reset value, so every window sends a packet
+  // that the RESULTS count can be checked against.
   task automatic test_rounds();
     // reset both domains, then the core with the framing beat on offer
     #(80.0);
