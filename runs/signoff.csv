@@ -1,29 +1,29 @@
 name,figure,value
 bpd_cluster,bench_window_cycles,2175
-bpd_cluster,cell_area_um2,3785.42
+bpd_cluster,cell_area_um2,3889.78
 bpd_cluster,core_area_um2,132557
 bpd_cluster,die_area_um2,261705
 bpd_cluster,excepted_endpoints,392
 bpd_cluster,exceptions,14
-bpd_cluster,hold_slack_ns,0.002942
+bpd_cluster,hold_slack_ns,0.011695
 bpd_cluster,max_delays_ns,10.941
 bpd_cluster,period_ns,0.941
-bpd_cluster,power_mw,555.14
+bpd_cluster,power_mw,555.157
 bpd_cluster,setup_slack_ns,0
 bpd_cluster,synth_cells,15418
 bpd_cluster,timed_endpoints,24644
-bpd_cluster,wire_length_um,319492
+bpd_cluster,wire_length_um,317056
 bpd_partition,bench_iteration_cycles,81
 bpd_partition,bench_window_cycles,2109
-bpd_partition,cell_area_um2,7482.94
+bpd_partition,cell_area_um2,7482.35
 bpd_partition,core_area_um2,18812.9
 bpd_partition,die_area_um2,20016.6
 bpd_partition,excepted_endpoints,0
 bpd_partition,exceptions,2
-bpd_partition,hold_slack_ns,0.009302
+bpd_partition,hold_slack_ns,0.009988
 bpd_partition,period_ns,0.941
-bpd_partition,power_mw,68.7041
-bpd_partition,setup_slack_ns,0.039852
-bpd_partition,synth_cells,38156
+bpd_partition,power_mw,68.3435
+bpd_partition,setup_slack_ns,0.043042
+bpd_partition,synth_cells,38289
 bpd_partition,timed_endpoints,37654
-bpd_partition,wire_length_um,313196
+bpd_partition,wire_length_um,322517
