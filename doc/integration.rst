@@ -11,8 +11,8 @@ interface, and the design in the Foamflower-BPD specification.
 
 Measured figures name the run that gave them. Pin places are those of the
 current floorplan script. The other layout figures are from the clean
-sign-off run R5 of commit 4771976, the commit of release 1.0, and its views
-run V1.
+sign-off run R6 of commit 61d3ae4, whose layout release 1.1 signs off, and
+its views run V2.
 
 Outline
 -------
@@ -147,9 +147,9 @@ stopped while the cluster is idle. The constraints allow 28 ps of setup and
 cells and wires. Your clock's jitter and the skew at the cluster's pin must
 fit in that uncertainty.
 
-Inside the cluster, ``core_clk`` reaches the top's registers 870.9 to
-959.4 ps after the pin at SS and 485.5 to 527.2 ps at FF, and
-``ring_clk`` 168.9 to 176.3 ps at SS and 88.5 to 94.7 ps at FF (run R5).
+Inside the cluster, ``core_clk`` reaches the top's registers 909.7 to
+970.2 ps after the pin at SS and 501.3 to 531.8 ps at FF, and
+``ring_clk`` 216.5 to 226.3 ps at SS and 124.5 to 130.3 ps at FF (run R6).
 
 =================  ====================================  =========================
 reset              minimum low time                      at the specified clocks
@@ -244,21 +244,21 @@ two clocks. The partition's seven chains hold 1,243 or 1,244 flops each.
 
 Every scan flop shifts through its inverting output, so a chain can invert
 what it carries. The table gives each chain's length in shift cycles as run
-R5 stitched and simulated it (the same as R3). A new placement changes
+R6 stitched and simulated it. A new placement changes
 the lengths, and a new repair can change the inversion. Take them from the scan shift
 simulation of the build you receive.
 
 =====  ==============  =============  =================  ==========
 chain  shift cycles    top registers  lockup latches     inverting
 =====  ==============  =============  =================  ==========
-0      9,529           823            4                  yes
-1      9,352           646            2                  no
-2      9,436           730            2                  no
-3      9,740           1,034          2                  no
-4      8,944           238            2                  no
-5      9,429           723            2                  yes
-6      9,282           576            2                  no
-7      9,259           553            2                  yes
+0      9,369           663            4                  yes
+1      9,441           735            2                  yes
+2      9,421           715            2                  yes
+3      9,770           1,064          2                  no
+4      8,960           254            2                  no
+5      9,489           783            2                  yes
+6      9,249           543            2                  yes
+7      9,272           566            2                  no
 =====  ==============  =============  =================  ==========
 
 Lockup latches add no shift cycle. To shift, follow these steps:
@@ -273,8 +273,8 @@ Lockup latches add no shift cycle. To shift, follow these steps:
    every chain by one place.
 5. Read ``scan_out`` before each rising edge. The bit sent into chain k
    appears at ``scan_out[k]`` after the chain's number of shift cycles,
-   inverted on an inverting chain. Loading every chain took 9,740 cycles
-   in run R5.
+   inverted on an inverting chain. Loading every chain took 9,770 cycles
+   in run R6.
 
 ``scan_out`` follows the last flop of its chain, which has no reset, so it
 is unknown until the first shift. The scan shift simulation
@@ -285,8 +285,8 @@ Power and bumps
 ---------------
 
 The cluster has a single domain, ``CORE``, on VDD and VSS. At full load
-the sign-off power analysis gives 555.1 mW at the typical corner (run
-R5), of which 549.6 mW is the eight partitions. The figures, their ratios
+the sign-off power analysis gives 555.2 mW at the typical corner (run
+R6), of which 549.6 mW is the eight partitions. The figures, their ratios
 and the static drop are in the power and IR drop guide.
 
 The static drop was solved with bumps on a 50 um grid over the whole L,
@@ -313,7 +313,7 @@ layout files are also in ``build/bpd_cluster/final/`` after
 .. note::
 
    ``make views`` is not part of ``make signoff``, and runs after it on the
-   same build (in run V1 the cluster's three models and the read-back
+   same build (in run V2 the cluster's three models and the read-back
    of both levels took about one minute). Without it, take the cluster's
    GDS, DEF, netlist and SPEF from ``build/bpd_cluster/final/`` and its
    constraints from
@@ -385,13 +385,13 @@ the SS model and the stream. At each of SS, TT and FF, a layout session
 times the flat netlist and parasitics, and a model session fails unless
 the timing model's slack at every port, setup and hold, lies within 10 ps
 of the layout's. The figures of every session go to
-``build/views_check/summary.txt``. In run V1 every session passed: the
+``build/views_check/summary.txt``. In run V2 every session passed: the
 partition's model has 450 arcs and 233 signal pins, with the largest port
-gap 2.8 ps; the cluster's has 348 arcs and 173 signal pins, with the
-largest gap 7.5 ps at SS (``s_axis_syn_tdata[55]``). The cluster's model
+gap 3.9 ps; the cluster's has 348 arcs and 173 signal pins, with the
+largest gap 3.4 ps at SS (``s_axis_syn_tdata[49]``). The cluster's model
 bounds the setup of ``core_rst_n`` and ``ring_rst_n`` without the clock
 latency, so the check prints and does not judge those two ports. The
-figures of every corner are in the run record of R5, V1 and RL1.
+figures of every corner are in the run record of R6, V2 and RL2.
 
 Taking a partition out of service
 ---------------------------------
@@ -416,19 +416,19 @@ Known limitations
   both are estimates.
 - The cluster's drop figure rests on the partition's LEF splitting its
   supply pins. With whole straps the same layout read 3.88% (VDD) and
-  3.71% (VSS) in run C10, against 0.84% and 0.90% with the split pins in
-  run R5. The split pins need a via stack at every M7 crossing of every
+  3.71% (VSS) in run C10, against 0.83% and 0.90% with the split pins in
+  run R6. The split pins need a via stack at every M7 crossing of every
   copy's M6 straps, and the grid-via count finds all 5,200.
 - Hold across the two levels is thin at FF: flat timing, which reads both
-  netlists with each copy's parasitics, finds +9.4 ps (run R5; +2.0 ps in
-  R3, before the port input hold buffers).
-- The scan lockup latches at the chain outputs, and ``scan_lockup_in4``,
-  borrow 31 to 44 ps in mission mode at SS (run R5) and show as 0.0 ps of
-  setup slack at the top. The worst setup slack of paths into flops is
-  +23.6 ps.
+  netlists with each copy's parasitics, finds +10.3 ps (run R6; +9.4 ps
+  in R5, +2.0 ps in R3, before the port input hold buffers).
+- The scan lockup latches at the chain outputs, ``scan_lockup_in0`` and
+  ``scan_lockup_in3`` borrow 23 to 76 ps in mission mode at SS (run R6)
+  and show as 0.0 ps of setup slack at the top. The worst setup slack of
+  paths into flops is +13.0 ps.
 - The scan shift simulation runs without timing, and no capture pattern
   has been run. Shift timing rests on the sign-off's shift mode. The top's
-  chains are unequal (8,944 to 9,740 cycles in run R5), because the
+  chains are unequal (8,960 to 9,770 cycles in run R6), because the
   top's registers go to the nearest partition's chain.
 - A ring access completes within the specified 20 ``core_clk`` cycles plus
   two ``ring_clk`` cycles with about one core cycle to spare (18.9 core

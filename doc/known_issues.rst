@@ -49,11 +49,18 @@ Verification
   (14 of 20) is met at 17 of 20. Each is answered outside sign-off, which
   does not count the answers. The ROUNDS counter's upper half (bit 4 of its
   step stuck) first shows after 1,048,576 packets; the long bench of
-  ``make rounds-bench`` reaches it and fails on the mutant (run RB1), but one
-  run takes 54 minutes, so it is not a sign-off bench and not part of CI.
-  The busy term without ``ac_valid`` in a decoder and the inverted bit 1 of
-  a relay's solution count change no output if two partition properties
-  hold, which ``make mutant-proofs`` proves (run MP1). The step from each
+  ``make rounds-bench`` reaches it and fails on the mutant (runs RB1 and,
+  on the RTL of release 1.1, RB2), but one run takes about 50 minutes, so
+  it is not a sign-off bench and not part of CI. The busy term without
+  ``ac_valid`` in a decoder and the inverted bit 1 of a relay's solution
+  count change no output if two partition properties hold. ``make
+  mutant-proofs`` proved both on release 1.0's RTL (run MP1). On release
+  1.1's RTL it proves the first, but the second
+  (``relay_decisions_odd_after_load``) had no answer after 3,607 s, nor
+  after 1,806 s with the loader's ready signal cut free, so ``make
+  mutant-proofs`` fails and mutant 104 is unanswered there (run MP2). In a
+  trial on commit e348784, which has the same relay but the older loader,
+  the same property was proved in 45 s. The step from each
   property to the mutant is an argument read from the RTL, and the proofs
   hold ``scan_en`` at 0; a direct proof of each mutant against the RTL had
   no answer.
@@ -69,6 +76,14 @@ Verification
 - The ring handshake states (idle, request pending, acknowledged, response
   pending) are reached by sweeping the reset time in 5 ns steps; the bench
   cannot confirm from the ports which state each reset met.
+- Skipped windows are tested in the partition bench (from reset, while a
+  window runs, single windows, rounds in every cycle) and in the cluster
+  bench for one partition (partition 5, five windows). Rounds that meet a
+  fold in consecutive cycles are placed with none or one round buffered,
+  the only two placements that ``syn_ready`` allows; the cluster cannot
+  bring two rounds to a partition in consecutive cycles. The partition
+  bench now has 12 runs, the most that sign-off's design check allows, so
+  a further test must go into an existing run.
 - A register write in the same cycle as a window start, and the clamping of
   SOLUTIONS and LEG_LENGTH, are not tested by their effect.
 - Scan is held at 0 in every bench run. The scan shift simulation shifts
@@ -77,26 +92,26 @@ Verification
 - After stitching, each scan output follows the last flop of its chain,
   which has no reset, so it is unknown until the first shift; the reset
   simulation reports this and does not fail on it.
-- The top's chains are unequal: 238 to 1,034 top registers each, 8,944 to
-  9,740 shift cycles (runs R3 and R5), because the hub's registers are dealt out evenly and
+- The top's chains are unequal: 254 to 1,064 top registers each, 8,960 to
+  9,770 shift cycles (run R6), because the hub's registers are dealt out evenly and
   the rest go to the nearest partition.
 - Flat timing judges every path, ports included, with the port budgets
   counted from the mean clock arrival of the top's own registers, as the
   top's sign-off counts them. It looks at each violating endpoint's worst
   path only. Its lockup-latch borrowing comes from the flat session, not
   from the top's own timing context. Hold across the levels is thin at FF:
-  +9.4 ps in run R5 (+2.0 ps in R3). The top's own sign-off failed one port
-  input path there by 0.6 ps in R3; with the port input hold buffers it
-  reads +14.4 ps (runs C14 and R5).
+  +10.3 ps in run R6 (+9.4 ps in R5, +2.0 ps in R3). The top's own sign-off
+  failed one port input path there by 0.6 ps in R3; with the port input
+  hold buffers it reads +14.4 ps (runs C14 and R5) and +11.7 ps (R6).
 - The partition's utilization is judged at the floorplan (52.3% against
   53%), as the specification sizes the core; the routed partition stands
   at 58.4% with the clock tree, hold buffers and repairs.
 - The cluster's drop figure rests on how the partition's LEF shapes its
   supply pins. The drop analysis joins each pin shape to the top's grid at
   one point, so the LEF lists each strap as 13 pieces of about 10.55 um,
-  close to one top M7 pitch (0.84% and 0.90% in run R5). The model needs a
+  close to one top M7 pitch (0.83% and 0.90% in run R6). The model needs a
   via stack at every M7 crossing of every copy's M6 straps; the grid-via
-  count finds all 5,200 crossings with a V6 array (runs C11, C12 and R5). In
+  count finds all 5,200 crossings with a V6 array (runs C11, C12, R5 and R6). In
   the odd copies two crossings of each strap fall on a boundary between
   pieces, so 26 pieces a rail share their crossing with a neighbour; every
   piece still has a crossing with a via under it. With whole straps the same layout read
@@ -106,9 +121,17 @@ Verification
   from the partition's constraints, not from a stated target: insertion
   within 404.6 ps (the clk_req budget) and each partition's spine stages
   within 60 ps of its registers (the port budgets' allowance). The spine
-  stages reach 47.9 ps at SS in run R5.
-- The scan lockup latches borrow time in functional mode (31.0 to 44.2 ps
-  at SS in run R5, nine of the eighteen), which shows as 0.0 ps of setup
+  stages reach 31.1 ps at SS in run R6 (47.9 ps in R5). The flow balances
+  them on the same measure as the target (nominal delay, the view's tree
+  delay at the pin's slew), but its own early bound of 45 ps is set by
+  judgement, not derived.
+- The cluster's setup into its own flops is +13.0 ps at SS in flat timing
+  (run R6, ``s_axis_syn_tdata[16]`` into the syndrome intake), against
+  +23.6 ps in R5. The spine stages, now balanced on their partitions'
+  registers, moved the top's mean clock arrival, from which the input
+  budgets count, 22.8 ps later (919.5 against 896.7 ps).
+- The scan lockup latches borrow time in functional mode (22.6 to 76.4 ps
+  at SS in run R6, ten of the eighteen), which shows as 0.0 ps of setup
   slack at the cluster; no functional path goes through them.
 - The top's units have no placement regions, so nothing holds a
   partition's spine stages beside it: in run C10 88% of their cells lie in
@@ -120,6 +143,10 @@ Verification
 - The schedule check in ``model/schedule.py`` simulates the specified
   timing; it does not read the RTL. The RTL's timing is covered only through
   the benches' results and the ITER_CYCLES figure.
+- The cluster's sign-off configuration gives each partition copy 68.704
+  mW, the partition's full-load power of runs P5 and P6; the partition of
+  run R6 draws 68.344 mW, so the cluster's power and drop err high by
+  0.5%.
 - The cluster's flow scripts stop on an SDC name that matches nothing, an
   illegal cell, a loose supply pin and an unconstrained endpoint, but have
   no macro guard of their own.

@@ -551,11 +551,15 @@ current ran through several microns of bare rail.
 RTL freeze
 ----------
 
-The RTL is frozen at commit bd9cc07, the RTL of every layout run from P2 on.
-After the freeze an RTL change needs a reason from a report, a review or a
-failing test, named in its commit message. The first full pass needed no
-change to the RTL: its misses were met in the constraints, the scan
-stitching and the clock tree.
+The RTL was frozen at commit bd9cc07, the RTL of every layout run from P2
+to R5. After the freeze an RTL change needs a reason from a report, a
+review or a failing test, named in its commit message. The first full pass
+needed no change to the RTL: its misses were met in the constraints, the
+scan stitching and the clock tree. After release 1.0 two changes went in,
+each named with its failing test: the partition skips a window that
+becomes ready while decoding is disabled (commit e348784, the stalled
+stream of the long ROUNDS bench), and the loader takes a round in the
+cycle of a fold (commit 3dc2cf7, the bench test ``skip_burst``).
 
 Release 1.0
 -----------
@@ -567,3 +571,17 @@ at both levels, each planted fault turning its own check from pass to
 fail. The hand-off views of both levels were written and read back on that
 build (run V1). The figures, and what stays open, are in the README and in
 the run record of R5, V1 and RL1 in ``runs/``.
+
+Release 1.1
+-----------
+
+Release 1.1 removes release 1.0's one functional limitation: a partition
+with decoding disabled now skips its windows and no longer stops the
+cluster's syndrome stream. From a fresh clone of the release commit,
+``make signoff`` (run R6, which also wrote the recorded figures, since the
+new layout moved them) gave SIGNOFF PASS at both levels with every own
+check passing, and the sign-off command's release bars (run RL2) then
+passed on the same build, the record check judged against the figures
+that R6 wrote. The hand-off views were written and read back on that build
+(run V2). The figures are in the README and in the run record of R6, RL2
+and V2 in ``runs/``.

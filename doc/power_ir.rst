@@ -1,14 +1,15 @@
 Power and IR drop
 =================
 
-The cluster draws 555.1 mW at full load at the typical corner, and the
+The cluster draws 555.2 mW at full load at the typical corner, and the
 eight partitions draw all but 5.5 mW of it. Within a partition, the twelve
 memories take most of the power and the standard cells the rest. Both
 levels meet the power ratios and the summed static drop of the Foamflower-BPD
 specification.
 
 Each level has one table below, with the run that gave each figure. Run
-R5 is the clean sign-off run of commit 4771976, the commit of release 1.0.
+R6 is the clean sign-off run of commit 61d3ae4, whose layout release 1.1
+signs off.
 The standard-cell and memory figures come from its power-ratio check, and
 the totals and the drop from each level's sign-off report in the same
 run.
@@ -19,22 +20,22 @@ Partition
 ================================  ========================  =======  ====
 figure                            value                     limit    run
 ================================  ========================  =======  ====
-standard cells, full load         12.680 mW                          R5
-standard cells, typical load      3.054 mW                           R5
-standard cells, idle              0.374 mW                           R5
-typical load over full load       24.1%                     45%      R5
-idle over full load               3.0%                      15%      R5
-memories, full load               38.655 mW (estimate)               R5
-memories, typical load            10.484 mW (estimate)               R5
-memories, idle                    1.605 mW (estimate)                R5
-sign-off power, full load         68.704 mW (estimate)               R5
-of which memories                 56.140 mW (estimate)               R5
-static drop VDD, full load        0.612% (4.28 mV)          0.8%     R5
-static drop VSS, full load        0.733% (5.13 mV)          0.8%     R5
+standard cells, full load         12.319 mW                          R6
+standard cells, typical load      2.985 mW                           R6
+standard cells, idle              0.401 mW                           R6
+typical load over full load       24.2%                     45%      R6
+idle over full load               3.3%                      15%      R6
+memories, full load               38.658 mW (estimate)               R6
+memories, typical load            10.485 mW (estimate)               R6
+memories, idle                    1.605 mW (estimate)                R6
+sign-off power, full load         68.344 mW (estimate)               R6
+of which memories                 56.143 mW (estimate)               R6
+static drop VDD, full load        0.583% (4.08 mV)          0.8%     R6
+static drop VSS, full load        0.540% (3.78 mV)          0.8%     R6
 ================================  ========================  =======  ====
 
-The worst point of both rails in the partition is a bank clock buffer
-(``bank_clock_buffer_2``).
+The worst point of each rail in the partition is a bank clock buffer
+(``bank_clock_buffer_1`` on VDD, ``bank_clock_buffer_2`` on VSS).
 
 Cluster
 -------
@@ -42,27 +43,27 @@ Cluster
 ================================  ========================  =======  ====
 figure                            value                     limit    run
 ================================  ========================  =======  ====
-standard cells, full load         66.989 mW                          R5
-of which the top's own cells      5.532 mW                           R5
-standard cells, typical load      18.737 mW                          R5
-of which the top's own cells      5.514 mW                           R5
-standard cells, idle              7.470 mW                           R5
-of which the top's own cells      5.485 mW                           R5
-typical load over full load       28.0%                     45%      R5
-idle over full load               11.2%                     15%      R5
-memories, full load               194.229 mW (estimate)              R5
-memories, typical load            52.912 mW (estimate)               R5
-memories, idle                    14.934 mW (estimate)               R5
-sign-off power, full load         555.146 mW (estimate)              R5
-of which the partitions           549.632 mW (estimate)              R5
-static drop VDD, full load        0.840% (5.88 mV)          1.6%     R5
-static drop VSS, full load        0.896% (6.27 mV)          1.6%     R5
+standard cells, full load         65.048 mW                          R6
+of which the top's own cells      5.540 mW                           R6
+standard cells, typical load      18.261 mW                          R6
+of which the top's own cells      5.512 mW                           R6
+standard cells, idle              7.411 mW                           R6
+of which the top's own cells      5.481 mW                           R6
+typical load over full load       28.1%                     45%      R6
+idle over full load               11.4%                     15%      R6
+memories, full load               194.244 mW (estimate)              R6
+memories, typical load            52.914 mW (estimate)               R6
+memories, idle                    14.934 mW (estimate)               R6
+sign-off power, full load         555.157 mW (estimate)              R6
+of which the partitions           549.632 mW (estimate)              R6
+static drop VDD, full load        0.826% (5.78 mV)          1.6%     R6
+static drop VSS, full load        0.903% (6.32 mV)          1.6%     R6
 ================================  ========================  =======  ====
 
 The top's own cells draw nearly the same power in every run and set most
 of the idle ratio; most of it is in the clock network. The worst drop of
-each rail lies at a clock leaf buffer of the trunk in the channel (668.1,
-149.3 um on VDD and 734.0, 150.7 um on VSS), not at the partition copies.
+each rail lies at a clock leaf buffer of the trunk in the channel (678.2,
+148.8 um on VDD and 733.5, 150.1 um on VSS), not at the partition copies.
 
 Summed drop
 -----------
@@ -74,8 +75,8 @@ the two are summed for each rail.
 ====  =========  =======  ===================  =====  ======  ========
 rail  partition  cluster  sum at 1.25 x load   limit  margin  runs
 ====  =========  =======  ===================  =====  ======  ========
-VDD   0.6121%    0.8399%  1.8150%              3%     1.18%   R5
-VSS   0.7333%    0.8959%  2.0364%              3%     0.96%   R5
+VDD   0.5831%    0.8259%  1.7613%              3%     1.24%   R6
+VSS   0.5396%    0.9030%  1.8032%              3%     1.20%   R6
 ====  =========  =======  ===================  =====  ======  ========
 
 The margin is in points of the supply. The specification shares the 3%
@@ -97,10 +98,12 @@ What the figures rest on
   ``fakeregfile_128x64`` and 1.0 mW for the ``fakeram7_256x32``. Every
   figure that includes the memories is therefore an estimate.
 - In the cluster's sign-off power and drop analysis, each partition copy
-  draws the partition's own full-load figure of 68.704 mW, which runs P5
-  and P6 both gave. In the cluster bench's ``workload`` run each copy's
-  cells draw only 7.6 to 7.8 mW, against 12.680 mW in the partition's own
-  run, so the analysis takes the partition's figure.
+  draws 68.704 mW, the partition's own full-load figure of runs P5 and
+  P6, which the cluster's sign-off configuration states. R6's partition
+  draws 68.344 mW, 0.5% less, so the cluster's power and drop err high by
+  that much. In the cluster bench's ``workload`` run each copy's cells
+  draw only 7.3 to 7.5 mW, against 12.319 mW in the partition's own run,
+  so the analysis takes the partition's figure.
 - The drop is static, at the typical corner and a 0.70 V supply, at each
   level's full-load power. The cluster is fed at the bump points of
   ``signoff/bpd_cluster.bumps.toml``, 39 bumps a rail on a 50 um
@@ -115,7 +118,7 @@ What the figures rest on
 - The split pins stand for real current paths only where a via stack joins
   each piece to an M7 strap. The grid-via count (``make grid-vias``) finds
   a V6 array at all 5,200 of the 5,200 crossings of an M7 strap with a
-  copy's M6 supply straps (runs C11, C12, R3 and R5). In the odd copies, two
+  copy's M6 supply straps (runs C11, C12, R3, R5 and R6). In the odd copies, two
   crossings of each strap fall on a boundary between pieces, so 26 pieces
   a rail share their crossing with a neighbour.
 

@@ -6,6 +6,11 @@ with 5% OCV and the specified uncertainty; at placement the clocks are
 ideal and wires estimated. Hold, overflow and DRC are given once the stage
 that measures them has run.
 
+``signoff.csv`` holds the recorded sign-off figures that the record check
+compares a run with. It is generated: ``signoff run CONFIG --record``
+writes it (last in run R6, through ``make signoff
+SIGNOFF_FLAGS=--record``), and it is not edited by hand.
+
 .. list-table::
    :header-rows: 1
 
@@ -317,3 +322,146 @@ that measures them has run.
      - 
      - 2,088 s
      - ``2026-12-25-cluster-survivors.rst``
+   * - P7
+     - e348784
+     - bpd_partition
+     - preview of the skip logic's layout: sign-off's layout checks and the own checks pass, record within 2%
+     - +29.5
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0
+     - 67.5 mW
+     - ``2026-12-25-release-1-1.rst``
+   * - C15
+     - e348784
+     - bpd_cluster
+     - preview: sign-off's layout checks pass, record fails on wire length (306,560 against 319,490 um)
+     - 0.0 (latch)
+     - 0
+     - +14.4 (FF)
+     - 0
+     - 0
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - P8
+     - 3dc2cf7
+     - bpd_partition
+     - scratch build with the loader fix, flow to GDS
+     - +31.7
+     - 0
+     - +10.3 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - C16
+     - 3dc2cf7
+     - bpd_cluster
+     - scratch build: layout target on the spine stages fails, 74.5 ps at SS
+     - 0.0 (latch)
+     - 0
+     - +13.5 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - C17
+     - f7f22ab
+     - bpd_cluster
+     - spine balance on the target's measure: final setup -19.6 ps (m_axis_cor_tready)
+     - -19.6
+     - -181.8
+     - +3.4 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - C18
+     - 27e4f60
+     - bpd_cluster
+     - early bound 45 ps: final setup -19.6 ps
+     - -19.6
+     - -181.8
+     - +3.6 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - C19
+     - a6ccc35
+     - bpd_cluster
+     - port budgets read again in the repair round: setup met, u_part4's stages +67.5 ps
+     - 0.0 (latch)
+     - 0
+     - +10.7 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - C20
+     - 05ca624
+     - bpd_cluster
+     - trim counted before the early stages: spine stages 31.1 ps (SS), 21.1 ps (FF)
+     - 0.0 (latch)
+     - 0
+     - +12.0 (FF)
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``
+   * - R6
+     - 61d3ae4
+     - both
+     - clean make signoff with --record: partition PASS (28 checks), cluster PASS (29 checks), every own check passed
+     - +43.0 / 0.0 (latch)
+     - 0
+     - +10.0 / +11.7
+     - 0
+     - 0 (router and sign-off drc)
+     - partition 68.3 mW, cluster 555.2 mW, drop summed 1.76% / 1.80%
+     - ``2026-12-25-release-1-1.rst``
+   * - V2
+     - 61d3ae4
+     - both
+     - views written and read back on R6's build: every session PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model within 3.9 ps (partition) and 3.4 ps (cluster) of the layout
+     - ``2026-12-25-release-1-1.rst``
+   * - RL2
+     - 61d3ae4
+     - both
+     - release bars on R6's build: partition PASS (30 checks, 5 faults caught), cluster PASS (31 checks, 8 faults caught), record judged 16 of 16 at each level
+     - +43.0 / 0.0 (latch)
+     - 0
+     - +10.0 / +11.7
+     - 0
+     - 0 (sign-off drc)
+     - figures equal to R6's
+     - ``2026-12-25-release-1-1.rst``
+   * - RB2
+     - 05ca624
+     - bpd_cluster
+     - long ROUNDS bench on the RTL of release 1.1 (BENCH PASS, 1,048,640 packets) and on its mutant (BENCH FAIL: ROUNDS reads 64)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 2,940 s a run
+     - ``2026-12-25-release-1-1.rst``
+   * - MP2
+     - 05ca624
+     - bpd_partition
+     - mutant proofs on the RTL of release 1.1: the property behind mutant 100 proved (975 s), the one behind mutant 104 undecided after 3,607 s (FAIL), both false controls reached; 3 of 4 as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-1.rst``

@@ -10,52 +10,58 @@ holds the register-ring node and gates each partition's clock.
 
 ![final cluster layout](doc/images/bpd_cluster_final.png)
 
-*The final cluster layout of run R5, drawn from its DEF by
+*The final cluster layout of run R6, drawn from its DEF by
 `flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
 the partition's is `doc/images/bpd_partition_final.png`.*
 
-**Status: release 1.0, from commit 4771976.** One `make signoff` from a
-fresh clone of that commit, run R5 (1 h 38 min at 8 threads), gave SIGNOFF
-PASS at both levels (partition 29 checks, cluster 30), with the record
-check judged against `runs/signoff.csv`, and every own check passed. The
-sign-off command's release bars, run RL1 on R5's build, passed at both
-levels (partition 30 checks, cluster 31), each planted fault of the own
-checks turning its check from pass to fail (5 and 8 faults).
-The hand-off views of both levels were built and read back on the same
-build (run V1). Commits after 4771976 change the records, documents and
-pictures, and add two checks outside sign-off that answer the cluster's
-mutant survivors (runs RB1 and MP1); none changes what `make signoff` builds
-or judges. The RTL is frozen at commit bd9cc07. The table comes from
-R5 unless its row names another run; what is still open is under
-[Open items](#open-items). See `runs/2026-12-24-clean-run-r5.rst`.
+**Status: release 1.1, from commit 61d3ae4.** Release 1.1 removes
+release 1.0's one functional limitation: a partition with decoding
+disabled skips its windows instead of stopping the cluster's syndrome
+stream, so a partition can be taken out of service (Foamflower-BPD
+interface, Partition registers). One `make signoff` from a fresh clone of
+commit 61d3ae4, run R6 (1 h 2 min at 8 threads), gave SIGNOFF PASS at both
+levels (partition 28 checks, cluster 29) and every own check passed. R6
+also wrote the recorded figures (`runs/signoff.csv`), since the new layout
+moved them, so its record check was not compared; the sign-off command's
+release bars, run RL2 on R6's build, then judged every check, the record
+included, and passed at both levels (partition 30 checks, cluster
+31), each planted fault of the own checks turning its check from
+pass to fail (5 and 8 faults). The hand-off views of both levels were
+built and read back on the same build (run V2). Commits after 61d3ae4
+change only the records, documents and pictures. The table comes from R6
+unless its row names another run; what is still open is under
+[Open items](#open-items). See `runs/2026-12-25-release-1-1.rst`; release
+1.0 (commit 4771976, runs R5, RL1 and V1) is recorded in
+`runs/2026-12-24-clean-run-r5.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +39.9 ps, hold +9.3 ps (FF); cluster: setup 0.0 ps (lockup latch borrowing), hold +14.4 ps (FF) | R5 |
-| cluster setup margin without the lockup latches, SS | no negative slack | flat timing, func: +23.6 ps into flops, +47.3 ps into macro pins, +80.1 ps into ports; shift: +4,660.6, +9,106.3 and +5,149.8 ps; the cluster's sign-off gives its outputs +172.1 ps | R5 |
-| lockup latch borrowing, SS | within each latch's open phase | func: the 8 chain-output latches borrow 31.0 to 44.2 ps and `scan_lockup_in4` 33.5 ps, of 457.4 to 477.9 ps; the other nine none; shift: none | R5 |
-| flat timing, both levels | no negative slack on any path, ports included | pass at SS and FF in both modes; hold +9.4 ps at FF, +37.0 ps at SS | R5 |
+| core clock, SS 0.63 V 100 C | 941 ps | partition: setup +43.0 ps, hold +10.0 ps (FF); cluster: setup 0.0 ps (lockup latch borrowing), hold +11.7 ps (FF) | R6 |
+| cluster setup margin without the lockup latches, SS | no negative slack | flat timing, func: +13.0 ps into flops, +34.8 ps into macro pins, +90.5 ps into ports; shift: +4,750.0, +9,093.8 and +5,167.1 ps; the cluster's sign-off gives its outputs +193.8 ps | R6 |
+| lockup latch borrowing, SS | within each latch's open phase | func: the 8 chain-output latches borrow 22.6 to 76.4 ps, `scan_lockup_in0` 32.9 ps and `scan_lockup_in3` 27.3 ps, of 447.3 to 485.7 ps; the other eight none; shift: none | R6 |
+| flat timing, both levels | no negative slack on any path, ports included | pass at SS and FF in both modes; hold +10.3 ps at FF, +34.8 ps at SS | R6 |
 | posterior loop | at most 10 cycles | 9 cycles | S1 |
-| iteration | at most 82 cycles | 81 cycles | R5 |
-| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 (partition bench), 2,175 (cluster bench) | R5 |
-| size | partition about 38,000 cells, cluster about 320,000 (the specification's plan, corrected at first synthesis) | partition 38,156 cells synthesized (38,032 logic), 47,335 in the final layout; top 15,418 synthesized (15,214 logic), 23,301 in the final layout; 319,470 logic cells over both levels; 96 SRAMs (12 a partition) | R5 |
-| die area | partition at most 20,200 um2, cluster at most 264,000 um2 | 20,017 um2 (141.48 um square); 261,705 um2 (874.8 x 299.16 um box of the L) | R5 |
-| partition utilization | 53% | 52.3% at the floorplan, where the specification sizes the core; 58.4% routed | R5 |
-| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | R5 |
-| spine stages against their partition's registers | within 60 ps | 47.9 ps at SS, 30.6 ps at FF | R5 |
-| routing layers | partition M6, top M7, M8-M9 power | as stated; no router marker, and sign-off's routing and drc checks pass at both levels | R5 |
-| SLVT share | at most 28% of cells | 20.4% (partition), 1.2% (cluster) | R5 |
-| idle standard-cell power | at most 15% of full load | 3.0% (partition), 11.2% (cluster) | R5 |
-| typical-load standard-cell power | at most 45% of full load | 24.1% (partition), 28.0% (cluster) | R5 |
-| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.82% (VDD) and 2.04% (VSS), from partition 0.61% / 0.73% and cluster 0.84% / 0.90% at full load | R5 |
-| grid vias under the partitions' supply pins | one at every M7 crossing | 5,200 of 5,200 | R5 |
-| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,944 to 9,740 | R5 |
-| control outputs after reset | never unknown | pass at both levels | R5 |
-| mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R5 |
-| the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 97 and passes on the RTL; partition properties under which mutants 101 and 104 change no output are proved | RB1, MP1 |
-| hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 2.8 ps (partition), 7.5 ps (cluster) | V1 |
-| sign-off | SIGNOFF PASS at both levels | partition: PASS (29 checks); cluster: PASS (30 checks) | R5 |
-| release bars | SIGNOFF PASS with `--release` at both levels | partition: PASS (30 checks, 5 of 5 faults caught); cluster: PASS (31 checks, 8 of 8) | RL1 |
+| iteration | at most 82 cycles | 81 cycles | R6 |
+| window, last syndrome beat to last correction beat | at most 2,550 cycles | 2,109 (partition bench), 2,175 (cluster bench) | R6 |
+| size | partition about 38,000 cells, cluster about 320,000 (the specification's plan, corrected at first synthesis) | partition 38,289 cells synthesized (38,148 logic), 47,708 in the final layout; top 15,418 synthesized (15,214 logic), 24,560 in the final layout; 320,398 logic cells over both levels; 96 SRAMs (12 a partition) | R6 |
+| die area | partition at most 20,200 um2, cluster at most 264,000 um2 | 20,017 um2 (141.48 um square); 261,705 um2 (874.8 x 299.16 um box of the L) | R6 |
+| partition utilization | 53% | 52.4% at the floorplan, where the specification sizes the core; 58.4% routed | R6 |
+| channels between partitions | at most 12 um | 11.88 um between the rows, 4.30 to 4.34 um in a row | R6 |
+| spine stages against their partition's registers | within 60 ps | 31.1 ps at SS, 21.1 ps at FF | R6 |
+| routing layers | partition M6, top M7, M8-M9 power | as stated; no router marker, and sign-off's routing and drc checks pass at both levels | R6 |
+| SLVT share | at most 28% of cells | 20.3% (partition), 1.9% (cluster) | R6 |
+| idle standard-cell power | at most 15% of full load | 3.3% (partition), 11.4% (cluster) | R6 |
+| typical-load standard-cell power | at most 45% of full load | 24.2% (partition), 28.1% (cluster) | R6 |
+| static IR drop at 1.25 x full load | at most 3% per rail, summed | 1.76% (VDD) and 1.80% (VSS), from partition 0.58% / 0.54% and cluster 0.83% / 0.90% at full load | R6 |
+| grid vias under the partitions' supply pins | one at every M7 crossing | 5,200 of 5,200 | R6 |
+| scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,960 to 9,770 cycles | R6 |
+| control outputs after reset | never unknown | pass at both levels | R6 |
+| mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R6 |
+| the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 96 and passes on the RTL (RB2); the partition property under which mutant 100 changes no output is proved (MP2); the one behind mutant 104 was proved on release 1.0's RTL (MP1) and is undecided after an hour on this RTL, so mutant 104 is unanswered here | RB2, MP2 |
+| a partition out of service | the others' stream goes on | the partition bench's `skip`, `skip_burst` and `fold_burst` tests and the cluster bench's `skip` test pass | R6 |
+| hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 3.9 ps (partition), 3.4 ps (cluster) | V2 |
+| sign-off | SIGNOFF PASS at both levels | partition: PASS (28 checks); cluster: PASS (29 checks); the record written, not compared | R6 |
+| release bars | SIGNOFF PASS with `--release` at both levels | partition: PASS (30 checks, 5 of 5 faults caught); cluster: PASS (31 checks, 8 of 8) | RL2 |
 
 Power ratios come from the final netlists with the testbench's `idle`,
 `typical` and `workload` runs, standard cells only. Timing, power and drop
@@ -114,27 +120,28 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.0 closes the sign-off of both levels
-(run R5), the release bars (run RL1) and the hand-off views (run V1). What
-stays open is known and listed, with its reasons, in
-`doc/known_issues.rst`; the main items are:
+`signoff/pending` is empty. Release 1.1 closes the sign-off of both levels
+(run R6), the release bars (run RL2) and the hand-off views (run V2), and
+removes the stalled stream of a partition with decoding off. What stays
+open is known and listed, with its reasons, in `doc/known_issues.rst`; the
+main items are:
 
 - The memories have typical-only views, so every timing, power and drop
   figure that involves them is an estimate (`doc/power_ir.rst`).
 - The cluster's drop rests on the partition LEF listing each supply strap
   as 13 pieces, close to one top M7 pitch, with a via stack at each of the
-  5,200 crossings (all present in R5); with whole straps the drop analysis
+  5,200 crossings (all present in R6); with whole straps the drop analysis
   joins them at their middles only and read 3.88% (run C10).
 - Three control mutants of the cluster survive sign-off's draw (17 of 20
   caught against a bar of 14). A long bench outside sign-off catches one
-  (RB1), and two partition properties, proved on the RTL from any start
-  state after reset, show that the other two change no output (MP1); sign-off does not
+  (RB2), and a partition property, proved on the RTL from any start state
+  after reset, shows that the second changes no output (MP2). The property
+  behind the third (mutant 104, a relay's solution count) was proved on
+  release 1.0's RTL (MP1) but was undecided after 3,607 s on this RTL,
+  which counts as a fail, so that mutant has no answer. Sign-off does not
   count these answers, and neither check is part of `make ci`.
-- A partition with decoding turned off stops the whole cluster's syndrome
-  stream once its round store is full (Foamflower-BPD interface, Partition
-  registers).
-- Hold across the levels is thin at FF (+9.4 ps flat, +14.4 ps in the
-  cluster's sign-off), and the scan lockup latches borrow up to 44.2 ps in
+- Hold across the levels is thin at FF (+10.3 ps flat, +11.7 ps in the
+  cluster's sign-off), and the scan lockup latches borrow up to 76.4 ps in
   mission mode, which shows as 0.0 ps of setup slack at the cluster.
 - No scan capture pattern has been run; the shift is simulated without
   timing.
