@@ -101,7 +101,7 @@ sign-off command `signoff`, which is the project's sign-off.
     make views-check     # each view read back in a fresh session
     make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
     make rounds-bench    # the long ROUNDS bench on the RTL and on its mutant (about 1 h)
-    make mutant-proofs   # the partition properties behind two mutants (about 35 min)
+    make mutant-proofs   # the partition properties behind two mutants (up to 1 h; fails on one, see Open items)
 
 The test command is `make ci`. Set `THREADS` to pin the thread count of the
 layout tools (8 by default): every layout stage's content stamp includes it,
