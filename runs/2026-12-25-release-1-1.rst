@@ -300,7 +300,9 @@ CI
 --
 
 ``.ci/run`` with an empty ``HOME``, in a fresh clone of commit 61d3ae4,
-passed 11 of 11 steps in 841 s while R6's cluster sign-off ran.
+passed 11 of 11 steps in 841 s while R6's cluster sign-off ran, and again
+in 876 s on commit 84fcb8a, which declares the release and changes only
+records, documents and pictures.
 
 What was not run or not met
 ---------------------------
