@@ -57,7 +57,8 @@ Verification
   mutant-proofs`` proved both on release 1.0's RTL (run MP1). On release
   1.1's RTL it proves the first, but the second
   (``relay_decisions_odd_after_load``) had no answer after 3,607 s, nor
-  after 1,806 s with the loader's ready signal cut free, so ``make
+  after 7,004 s, nor after 1,806 s with the loader's ready signal cut free,
+  so ``make
   mutant-proofs`` fails and mutant 104 is unanswered there (run MP2). In a
   trial on commit e348784, which has the same relay but the older loader,
   the same property was proved in 45 s. The step from each

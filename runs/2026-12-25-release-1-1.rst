@@ -277,8 +277,8 @@ trial with the loader's ready signal cut free, so that the property must
 hold whatever the loader does, had no answer after 1,806 s either. So on
 release 1.1's RTL mutant 104 has no answer; the bar of sign-off's draw (14
 of 20) is met at 17 without it.
-A third attempt, with 7,000 s, was started at 09:11 UTC and had no answer
-when this record was written; its verdict is not used.
+A third attempt with the committed configuration and a limit of 7,000 s,
+started at 09:11 UTC, also ended with no answer (7,004 s).
 
 Release bars (run RL2)
 ----------------------

@@ -137,8 +137,9 @@ main items are:
   (RB2), and a partition property, proved on the RTL from any start state
   after reset, shows that the second changes no output (MP2). The property
   behind the third (mutant 104, a relay's solution count) was proved on
-  release 1.0's RTL (MP1) but was undecided after 3,607 s on this RTL,
-  which counts as a fail, so that mutant has no answer. Sign-off does not
+  release 1.0's RTL (MP1) but was undecided on this RTL after 3,607 s,
+  and again after 7,004 s, which counts as a fail, so that mutant has no
+  answer. Sign-off does not
   count these answers, and neither check is part of `make ci`.
 - Hold across the levels is thin at FF (+10.3 ps flat, +11.7 ps in the
   cluster's sign-off), and the scan lockup latches borrow up to 76.4 ps in
