@@ -243,6 +243,8 @@ address  name          acc   reset       function
                                          bits 31:8 weight
 21       STATE         R     0           bit 0 window running, bits 3:2
                                          rounds buffered
+22       UNSOLVED      R     0           windows finished unsolved since
+                                         reset (release 1.2)
 =======  ============  ====  ==========  =====================================
 
 LAST_CYCLES is 16 bits and stays at 65,535 once reached, for example for a
@@ -251,6 +253,17 @@ iteration that issues all 72 rows lands its last posterior write 81 cycles
 after its first issue, counted inclusively, so ITER_CYCLES reads 81 whenever
 no window is running; during an iteration's tail it may read less. STATE
 bit 0 stays 1 while a finished window waits for the result register.
+
+UNSOLVED counts the finished windows whose result has the solved flag
+(LAST_RESULT bit 4) clear, so the control software can sample it at any
+time and take the difference. It changes at the same edge as WINDOWS, the
+edge that writes LAST_RESULT: where a window's result is written at edge k,
+a read whose strobe is captured at edge k or later returns the new count,
+and one captured at edge k-1 the count before. Like WINDOWS it is 32 bits,
+wraps from 0xFFFFFFFF to 0, ignores writes, and is cleared only by a core
+reset, including one in the middle of a window. A skipped window changes
+neither count. UNSOLVED is added in release 1.2. In release 1.1 and earlier
+address 22 is not listed, so it reads 0.
 
 Fields not listed read 0 and ignore writes. A read of an address not
 listed returns 0 and a write to it is ignored. Configuration registers are
@@ -265,7 +278,7 @@ into the next window's round-0 detectors, and sends no packet. A skipped
 window is skipped at the edge after the one at which its sixth round
 enters the store (edge k+2 where that round is accepted at edge k), an edge
 that the round's own ``clk_req`` holds. It counts in the
-packets' window number but not in WINDOWS, and leaves LAST_ITER,
+packets' window number but not in WINDOWS or UNSOLVED, and leaves LAST_ITER,
 LAST_CYCLES, ITER_CYCLES, LAST_RESULT and STATE bit 0 as they were. Like
 the fold at a decoded window's end, it moves the buffered rounds into the
 store, so STATE bits 3:2 then read 0, or 1 where the buffer was full and a

@@ -585,3 +585,31 @@ passed on the same build, the record check judged against the figures
 that R6 wrote. The hand-off views were written and read back on that build
 (run V2). The figures are in the README and in the run record of R6, RL2
 and V2 in ``runs/``.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one partition register, UNSOLVED at address 22, so that
+the control software can watch each decoder's failure rate. A register read
+over the ring takes about 20 core cycles and two ring cycles, and a
+partition finishes a window at least every 2.4 us, so the software can't
+read LAST_RESULT after every window. It samples UNSOLVED and WINDOWS instead
+and takes the differences. The register counts each finished window whose
+solved flag is clear, at the edge at which WINDOWS counts, and is cleared by
+a core reset. Its exact timing is given in the interface description
+(Partition registers).
+
+The change is the first one after hand-off, so it is made as an engineering
+change order (ECO) on release 1.1's layout, as the requirements set out for
+ECOs under verification and sign-off. Release 1.1's RTL, benches and scripts
+stay as they are and still rebuild release 1.1 exactly. The change to the
+RTL and the benches is a patch in ``eco/``, which the build applies to a
+copy. The patched RTL is synthesized, and the cones of the changed registers
+(the UNSOLVED counter and the read data register of ``bpd_regs``) are copied
+from that netlist into release 1.1's final partition database. The dead
+gates of the old read path are swept, the new cells are placed with every
+other cell locked, the new flops are hooked into the clock tree and a scan
+chain, and the changed nets are routed incrementally. The floorplan, pins,
+macros, grid and the existing cells' places stay. The partition's pins and
+outline don't change, so the cluster keeps its own layout and is signed off
+again with eight copies of the changed partition.

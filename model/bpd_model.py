@@ -89,6 +89,7 @@ def describe_var(v):
 # Registers
 REG_ID, REG_CONTROL, REG_PRIOR, REG_DECODE, REG_CAP = 0, 1, 2, 3, 4
 REG_LEG_LENGTH, REG_SOLUTIONS, REG_STRENGTH, REG_SEED = 5, 6, 7, 8
+REG_WINDOWS, REG_LAST_RESULT, REG_UNSOLVED = 16, 20, 22
 
 REGISTER_RESET = {
     REG_CONTROL: 0x00000001,
@@ -558,6 +559,23 @@ def run_stream(rounds, config, code_type, partition=0, keep_values=False, last_w
         fold = result.fold
         first = False
     return outcomes
+
+
+# Status counters
+
+def status_counts(outcomes):
+    """WINDOWS and UNSOLVED after each decoded window, as (windows, unsolved) pairs.
+
+    A skipped window gives no outcome, so it changes neither count. Both wrap at 32 bits.
+    """
+    counts = []
+    windows = unsolved = 0
+    for outcome in outcomes:
+        windows = (windows + 1) & 0xFFFFFFFF
+        if not outcome.result.solved:
+            unsolved = (unsolved + 1) & 0xFFFFFFFF
+        counts.append((windows, unsolved))
+    return counts
 
 
 def stream_packets(rounds, config, code_type, partition=0, skipped=()):

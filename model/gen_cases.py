@@ -75,7 +75,7 @@ def write_words(path, words, digits, note):
 
 def clear_case(case_dir):
     os.makedirs(case_dir, exist_ok=True)
-    for name in ("meta.hex", "config.hex", "rounds.hex", "expect.hex", "skip.hex"):
+    for name in ("meta.hex", "config.hex", "rounds.hex", "expect.hex", "skip.hex", "status.hex"):
         path = os.path.join(case_dir, name)
         if os.path.exists(path):
             os.remove(path)
@@ -95,6 +95,9 @@ def write_partition_case(out, name, code_type, writes, rounds, outcomes, skipped
                 "raw rounds from round -1, check (i,j) at bit 6i+j")
     write_words(os.path.join(case_dir, "expect.hex"), packets, 16,
                 "per packet: header, frame 63:0, frame 127:64, frame 143:128")
+    write_words(os.path.join(case_dir, "status.hex"),
+                [(windows << 32) | unsolved for windows, unsolved in model.status_counts(outcomes)], 16,
+                "per decoded window: {WINDOWS[31:0], UNSOLVED[31:0]} once its result is written")
     if skipped:
         write_words(os.path.join(case_dir, "skip.hex"), sorted(skipped), 4,
                     "windows skipped with decoding disabled")
@@ -120,6 +123,10 @@ def write_cluster_case(out, name, writes, streams, outcomes, skipped=()):
     packets = [word for p in range(PARTITIONS) for outcome in outcomes[p] for word in outcome.packet]
     write_words(os.path.join(case_dir, "expect.hex"), packets, 16,
                 "partition 0 packets in window order, then partitions 1 to 7")
+    status = [(p << 64) | (windows << 32) | unsolved for p in range(PARTITIONS)
+              for windows, unsolved in model.status_counts(outcomes[p])]
+    write_words(os.path.join(case_dir, "status.hex"), status, 18,
+                "per partition and decoded window: {partition[7:0], WINDOWS[31:0], UNSOLVED[31:0]}")
     if skipped:
         write_words(os.path.join(case_dir, "skip.hex"), sorted((p << 16) | w for p, w in skipped), 6,
                     "{partition[7:0], window[15:0]} skipped with decoding disabled")
@@ -619,6 +626,28 @@ def case_skip_long():
     return code_type, [], rounds, outcomes
 
 
+SKIP_UNSOLVED_SKIPPED = {2}
+
+
+def case_skip_unsolved():
+    # Window 1 runs out of iterations, window 2 is skipped, and of windows 3 and 4 one is solved and
+    # one is not, so an unsolved count stands across the skip and grows after it.
+    writes = [(model.REG_STRENGTH, (15 << 16) | (6 << 8) | 8), (model.REG_LEG_LENGTH, 2),
+              (model.REG_SOLUTIONS, 15)]
+    code_type, windows = 1, 5
+
+    def attempt(seed):
+        rounds = noisy_rounds(random.Random(seed), code_type, windows, 0.006, 0.006)
+        outcomes = decode(code_type, writes, rounds, skipped=SKIP_UNSOLVED_SKIPPED)
+        solved = {o.window: o.result.solved for o in outcomes}
+        if solved[0] and not solved[1] and solved[3] != solved[4]:
+            return rounds, outcomes
+        return None
+
+    rounds, outcomes = search("unsolved windows on both sides of a skip", 1600, 200, attempt)
+    return code_type, writes, rounds, outcomes
+
+
 # Cluster cases
 
 def cluster_streams(seed, windows, p_data, p_meas):
@@ -754,6 +783,7 @@ PARTITION_CASES = {
     "part_strengths_z": lambda: case_strengths(1, 1000),
     "part_skip": case_skip,
     "part_skip_long": case_skip_long,
+    "part_skip_unsolved": case_skip_unsolved,
 }
 CLUSTER_CASES = {
     "cluster_basic": case_cluster_basic,
@@ -790,7 +820,8 @@ def main(argv=None):
         if name in wanted:
             print("%s: searching" % name)
             code_type, writes, rounds, outcomes = build()
-            skipped = {"part_skip": PART_SKIPPED, "part_skip_long": LONG_SKIPPED}.get(name, ())
+            skipped = {"part_skip": PART_SKIPPED, "part_skip_long": LONG_SKIPPED,
+                       "part_skip_unsolved": SKIP_UNSOLVED_SKIPPED}.get(name, ())
             write_partition_case(out, name, code_type, writes, rounds, outcomes, skipped)
             report_partition(name, code_type, writes, rounds, outcomes)
 

@@ -151,6 +151,18 @@ def packet_fields():
     assert (low, middle, high) == (0, 1 << (72 + 18 + 2 - 64), 0)
 
 
+@test
+def status_counts():
+    solved = model.WindowOutcome(0, [], model.decode_window(single_error_detectors(0, 1, 1, 3, 2),
+                                                            default_config(), 0, False), [])
+    assert solved.result.solved
+    unsolved = model.WindowOutcome(1, [], model.WindowResult.__new__(model.WindowResult), [])
+    unsolved.result.solved = False
+    counts = model.status_counts([solved, unsolved, unsolved, solved])
+    assert counts == [(1, 0), (2, 1), (3, 2), (4, 2)], counts
+    assert model.status_counts([]) == []
+
+
 def main():
     passed = failed = 0
     for function in TESTS:
