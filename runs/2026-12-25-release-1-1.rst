@@ -156,13 +156,13 @@ setup, func SS         +43.0 ps                     0.0 ps, the lockup latch
                                                     ``scan_lockup_in0``
                                                     borrowing; outputs
                                                     +193.8 ps
-setup, func FF         +291.0 ps                    +192.8 ps
+setup, func FF         +265.0 ps                    +192.8 ps
 hold, func SS          +32.7 ps                     +38.7 ps
 hold, func FF          +10.0 ps                     +11.7 ps
                                                     (``u_syn_intake`` to
                                                     ``u_syn_tap4``, scan
                                                     input)
-setup, shift SS        +5,497.6 ps                  +4,477.0 ps
+setup, shift SS        +3,804.4 ps                  +4,477.0 ps
 timed endpoints        37,654                       24,644
 synthesized cells      38,289                       15,418
 die area               20,017 um2                   261,705 um2 (the L)
@@ -174,6 +174,12 @@ static drop VDD / VSS  0.583% / 0.540% (limit 0.8)  0.826% / 0.903% (limit
 mutants, all /         30 of 30 / 20 of 20          30 of 30 / 17 of 20
 control
 =====================  ===========================  ==========================
+
+The slacks are the figures of each level's sign-off report of R6
+(``setup_slack_func_SS_ns`` and the like in ``report.json``). An earlier
+version of this table gave the partition's setup as +291.0 ps at FF and
++5,497.6 ps in shift mode at SS, figures that no report of R6 holds; they
+are corrected here to the report's +265.0 ps and +3,804.4 ps.
 
 Against R5, the partition's synthesis has 133 cells more (the skip logic
 and the loader's fold placement), its wire length is 3.0% longer and its
