@@ -39,6 +39,7 @@ bench:
 
 include flow.mk
 include views.mk
+include eco.mk
 
 # Function checks of one level, as CI runs them
 function: $(foreach level,$(LEVELS),function-$(level))
@@ -144,9 +145,10 @@ mutant-proofs:
 	$(PYTHON) scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs --jobs $(MUTANT_PROOF_JOBS)
 
 # Whole sign-off
-# Rebuilds both levels to GDS with their views and pictures, runs the sign-off
-# command on each level and then the own checks. It fails unless both levels
-# give SIGNOFF PASS and every own check passes; an open item counts as a miss.
+# Rebuilds both levels to GDS with their views and pictures, and the ECO of
+# release 1.2 on them, runs the sign-off command on each configuration and
+# then the own checks of both releases. It fails unless every configuration
+# gives SIGNOFF PASS and every own check passes; an open item counts as a miss.
 # Steps overlap where their inputs allow: the cluster's flow starts from the
 # placed partition's abstract, the partition's sign-off runs beside the
 # cluster's routing, and the own checks run beside the cluster's sign-off.
@@ -157,7 +159,8 @@ SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS_DIR := build/signoff_steps
 OWN_CHECKS := gatesim flat-timing layout-targets grid-vias power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
-SIGNOFF_STEPS := $(addprefix signoff-,$(LEVELS)) $(OWN_CHECKS)
+SIGNOFF_CONFIGS := $(LEVELS) $(ECO_LEVELS)
+SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS)
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-layouts
 
@@ -179,7 +182,8 @@ signoff:
 # Layouts and pictures that the steps read
 signoff-layouts-bpd_partition: final-bpd_partition views-bpd_partition $(PART)/final/bpd_partition.png
 signoff-layouts-bpd_cluster: final-bpd_cluster $(TOP)/final/bpd_cluster.png
-.PHONY: signoff-layouts-bpd_partition signoff-layouts-bpd_cluster
+signoff-layouts-eco: eco-layouts
+.PHONY: signoff-layouts-bpd_partition signoff-layouts-bpd_cluster signoff-layouts-eco
 
 # Step order
 step-signoff-bpd_partition: signoff-layouts-bpd_partition
@@ -187,8 +191,16 @@ step-signoff-bpd_cluster: step-signoff-bpd_partition signoff-layouts-bpd_cluster
 $(addprefix step-,$(filter-out ir-sum,$(OWN_CHECKS))): signoff-layouts-bpd_partition signoff-layouts-bpd_cluster
 step-ir-sum: step-signoff-bpd_partition step-signoff-bpd_cluster
 
+# The ECO's sign-off follows release 1.1's, and the cluster's takes the ECO'd
+# partition's power from the partition's run
+step-signoff-bpd_partition_eco: step-signoff-bpd_cluster signoff-layouts-eco
+step-eco-power-config: step-signoff-bpd_partition_eco
+step-signoff-bpd_cluster_eco: step-eco-power-config signoff-layouts-eco
+$(addprefix step-,$(filter-out eco-ir-sum,$(ECO_OWN_CHECKS))): signoff-layouts-eco
+step-eco-ir-sum: step-signoff-bpd_partition_eco step-signoff-bpd_cluster_eco
+
 # A level's sign-off passes only with the verdict SIGNOFF PASS
-$(addprefix step-signoff-,$(LEVELS)): step-signoff-%:
+$(addprefix step-signoff-,$(SIGNOFF_CONFIGS)): step-signoff-%:
 	@start=$$(date +%s); echo "signoff: $* started"; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_STEPS_DIR)/signoff-$*.log 2>&1; \
 	if grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_DIR)/signoff-$*.log; then result=pass; else result=FAIL; fi; \
@@ -196,7 +208,7 @@ $(addprefix step-signoff-,$(LEVELS)): step-signoff-%:
 	echo "signoff: $* $$result in $$seconds s"; tail -n 3 $(SIGNOFF_STEPS_DIR)/signoff-$*.log | sed 's/^/    /'; \
 	[ $$result = pass ]
 
-$(addprefix step-,$(OWN_CHECKS)): step-%:
+$(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS)): step-%:
 	@start=$$(date +%s); echo "signoff: own check $* started"; \
 	if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
 	seconds=$$(($$(date +%s) - start)); echo "$$result $$seconds" > $(SIGNOFF_STEPS_DIR)/$*.result; \
@@ -204,13 +216,14 @@ $(addprefix step-,$(OWN_CHECKS)): step-%:
 	if [ $$result != pass ]; then tail -n 12 $(SIGNOFF_STEPS_DIR)/$*.log | sed 's/^/    /'; exit 1; fi
 
 # Release
-# The sign-off command's release bars on both levels, after a whole sign-off:
-# the planted faults of the own checks reuse the dumps and the kept drop
-# reports that it leaves in build/.
+# The sign-off command's release bars on each configuration, after a whole
+# sign-off: the planted faults of the own checks reuse the dumps and the kept
+# drop reports that it leaves in build/.
+RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 .PHONY: release
 release:
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(RELEASE_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_STEPS_DIR)/release-$$level.log 2>&1; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_DIR)/release-$$level.log || status=1; \
 	  echo "release: $$level $$(tail -n 1 $(SIGNOFF_STEPS_DIR)/release-$$level.log)"; \
@@ -223,7 +236,7 @@ release:
 # its placement, and are not run if it failed.
 CI_LOGS := build/ci
 CI_JOBS ?= 6
-CI_STEPS := tools-check model cases-check $(foreach level,$(LEVELS),function-$(level)) \
+CI_STEPS := tools-check model cases-check $(foreach level,$(LEVELS) $(ECO_LEVELS),function-$(level)) \
 	place-bpd_partition place-bpd_cluster equiv-bpd_partition early-bpd_partition early-bpd_cluster check-floorplan
 
 ci:

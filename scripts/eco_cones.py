@@ -1,0 +1,369 @@
+#!/usr/bin/env python3
+"""Functional ECO patch from two netlists"""
+
+import argparse
+import fnmatch
+import re
+import sys
+from collections import defaultdict
+
+FLOP = re.compile(r'^(DFF|SDF)')
+GATE = re.compile(r'^ICG')
+
+
+# Netlist reading
+
+def clean(name):
+    name = name.strip()
+    if name.startswith('\\'):
+        name = name[1:]
+    return name.strip()
+
+
+class Netlist:
+    def __init__(self, path):
+        self.cells = {}          # instance -> master
+        self.pins = {}           # instance -> {pin: net}
+        self.inputs = set()      # port bits
+        self.outputs = set()
+        text = open(path).read()
+        text = re.sub(r'/\*.*?\*/', '', text, flags=re.S)
+        text = re.sub(r'//[^\n]*', '', text)
+        body = text[text.index(';') + 1:text.rindex('endmodule')]
+        for statement in body.split(';'):
+            statement = statement.strip()
+            if not statement:
+                continue
+            words = statement.split(None, 1)
+            if words[0] in ('input', 'output'):
+                self.ports(words[0], words[1])
+                continue
+            if words[0] in ('wire', 'inout'):
+                continue
+            if words[0] == 'assign':
+                raise SystemExit('eco cones: assign statements are not handled: ' + statement[:80])
+            match = re.match(r'(\S+)\s+(\\\S+\s|\S+)\s*\((.*)\)$', statement, re.S)
+            if not match:
+                raise SystemExit('eco cones: unparsed statement: ' + statement[:120])
+            master, instance, connections = match.group(1), clean(match.group(2)), match.group(3)
+            pins = {}
+            for pin, net in re.findall(r'\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)', connections):
+                if net:
+                    pins[pin] = clean(net)
+            self.cells[instance] = master
+            self.pins[instance] = pins
+
+    def ports(self, kind, text):
+        match = re.match(r'\[(\d+):(\d+)\]\s*(.*)$', text.strip(), re.S)
+        if match:
+            high, low, names = int(match.group(1)), int(match.group(2)), match.group(3)
+            bits = ['%s[%d]' % (clean(n), i) for n in names.split(',') for i in range(low, high + 1)]
+        else:
+            bits = [clean(n) for n in text.split(',')]
+        (self.inputs if kind == 'input' else self.outputs).update(bits)
+
+
+def read_directions(lefs):
+    outputs = defaultdict(set)
+    for path in lefs:
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                master = words[1]
+                outputs[master]
+            elif words[0] == 'PIN':
+                pin = words[1]
+            elif words[0] == 'DIRECTION' and master and pin and words[1].upper().startswith('OUTPUT'):
+                outputs[master].add(pin)
+    return outputs
+
+
+class Graph:
+    def __init__(self, netlist, outputs):
+        self.netlist = netlist
+        self.outputs = outputs
+        self.driver = {}                 # net -> (instance, pin)
+        self.loads = defaultdict(set)    # net -> {(instance, pin)}
+        for instance, pins in netlist.pins.items():
+            master = netlist.cells[instance]
+            if master not in outputs:
+                raise SystemExit('eco cones: no view gives the pins of ' + master)
+            for pin, net in pins.items():
+                if pin in outputs[master]:
+                    self.driver[net] = (instance, pin)
+                else:
+                    self.loads[net].add((instance, pin))
+
+    def is_output(self, instance, pin):
+        return pin in self.outputs[self.netlist.cells[instance]]
+
+    def kind(self, instance):
+        master = self.netlist.cells[instance]
+        if FLOP.match(master):
+            return 'flop'
+        if GATE.match(master):
+            return 'gate'
+        if master.startswith('fake'):
+            return 'macro'
+        return 'logic'
+
+
+def register_name(instance):
+    return instance.split('$')[0]
+
+
+# Cones of the new netlist
+
+def fanin_cone(graph, net, cone, leaves):
+    stack = [net]
+    while stack:
+        net = stack.pop()
+        if net in graph.netlist.inputs:
+            leaves.add(net)
+            continue
+        if net not in graph.driver:
+            raise SystemExit('eco cones: net %s has no driver in the new netlist' % net)
+        instance, _ = graph.driver[net]
+        if graph.kind(instance) != 'logic':
+            leaves.add(net)
+            continue
+        if instance in cone:
+            continue
+        cone.add(instance)
+        for pin, source in graph.netlist.pins[instance].items():
+            if not graph.is_output(instance, pin):
+                stack.append(source)
+
+
+def write_frozen(args, removed, registers):
+    names = ['eco_cell_*'] + ['%s*' % name for name in registers] + removed
+    with open(args.frozen_out, 'w') as handle:
+        handle.write('# Generated by scripts/eco_cones.py from the patch list; do not edit\n')
+        handle.write("# The patch's own changes: its new clock gates and registers join the clock\n")
+        handle.write('# tree, and the old read path cells that nothing reads any more are removed.\n')
+        handle.write('[frozen]\n')
+        handle.write('start = "%s"\n' % args.frozen_start)
+        handle.write('keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]\n')
+        handle.write('except = [\n%s\n]\n' % ',\n'.join('    "%s"' % name for name in names))
+        handle.write('reason = "the patch adds the new registers and their clock gates, and removes %d cells of the '
+                     'old read path that nothing reads any more"\n' % len(removed))
+
+
+def main():
+    parser = argparse.ArgumentParser(description='copy the cones of changed registers into a laid-out netlist')
+    parser.add_argument('--new', required=True, help='netlist of the changed RTL')
+    parser.add_argument('--old', required=True, help='final netlist of the layout')
+    parser.add_argument('--lefs', nargs='+', required=True)
+    parser.add_argument('--registers', nargs='+', required=True, help='changed registers, as patterns')
+    parser.add_argument('--sibling', nargs='*', default=[], metavar='NEW=OLD',
+                        help='an old register whose clock, scan enable and chain place a new one takes')
+    parser.add_argument('--chains', required=True, help='scan chain file of the layout')
+    parser.add_argument('--scan-twins', nargs='*', default=[], metavar='PLAIN=SCAN')
+    parser.add_argument('--tcl', required=True, help='edit list for the layout session')
+    parser.add_argument('--chains-out', required=True)
+    parser.add_argument('--frozen-out', help="sign-off's [frozen] table, with the patch's cells excepted")
+    parser.add_argument('--frozen-start', help='start layout that the [frozen] table names')
+    args = parser.parse_args()
+
+    outputs = read_directions(args.lefs)
+    print('eco cones: reading %s and %s' % (args.new, args.old))
+    new = Netlist(args.new)
+    old = Netlist(args.old)
+    new_graph = Graph(new, outputs)
+    old_graph = Graph(old, outputs)
+    twins = dict(pair.split('=') for pair in args.scan_twins)
+    siblings = [pair.split('=') for pair in args.sibling]
+
+    # Changed registers: new ones, and old ones whose logic is taken anew
+    old_registers = {register_name(i): i for i in old.cells if old_graph.kind(i) == 'flop'}
+    targets = [i for i in new.cells if new_graph.kind(i) == 'flop'
+               and any(fnmatch.fnmatchcase(register_name(i), p) for p in args.registers)]
+    if not targets:
+        raise SystemExit('eco cones: no register of the new netlist matches %s' % ' '.join(args.registers))
+    added = [i for i in targets if register_name(i) not in old_registers]
+    changed = [i for i in targets if register_name(i) in old_registers]
+    missing = [register_name(i) for i in new.cells if new_graph.kind(i) == 'flop'
+               and register_name(i) not in old_registers and i not in added]
+    if missing:
+        raise SystemExit('eco cones: new registers outside the patterns: %s' % ' '.join(missing[:10]))
+    print('eco cones: %d registers added, %d changed' % (len(added), len(changed)))
+
+    # Fan-in cones of their data pins and of new clock gates' enables
+    cone, leaves, gates = set(), set(), set()
+    for instance in targets:
+        fanin_cone(new_graph, new.pins[instance]['D'], cone, leaves)
+        if instance in added:
+            clock = new.pins[instance]['CLK']
+            source = new_graph.driver.get(clock)
+            if source and new_graph.kind(source[0]) == 'gate':
+                gates.add(source[0])
+    for gate in gates:
+        fanin_cone(new_graph, new.pins[gate]['ENA'], cone, leaves)
+    print('eco cones: %d gates and %d clock gates to copy, %d boundary nets' % (len(cone), len(gates), len(leaves)))
+
+    # Map the boundary nets onto the layout's nets
+    added_names = {register_name(i): i for i in added}
+    net_map = {}
+    old_port_nets = set(old.inputs)
+    for net in leaves:
+        if net in new.inputs:
+            if net not in old_port_nets:
+                raise SystemExit('eco cones: input %s is not a port of the layout' % net)
+            net_map[net] = ('old', net)
+            continue
+        instance, pin = new_graph.driver[net]
+        name = register_name(instance)
+        if instance in added or name in added_names:
+            continue
+        if name in old_registers:
+            old_instance = old_registers[name]
+        elif instance in old.cells:
+            old_instance = instance
+        else:
+            raise SystemExit('eco cones: boundary %s/%s has no match in the layout' % (instance, pin))
+        old_net = old.pins[old_instance].get(pin)
+        if old_net is None:
+            raise SystemExit('eco cones: %s has no %s in the layout' % (old_instance, pin))
+        net_map[net] = ('old', old_net)
+    count = 0
+
+    def reference(net):
+        nonlocal count
+        if net not in net_map:
+            count += 1
+            net_map[net] = ('new', 'eco_net_%d' % count)
+        return net_map[net]
+
+    # New cells, each pin on an old or a new net
+    lines = ['# generated by scripts/eco_cones.py from %s and %s' % (args.new, args.old)]
+    cell_number = 0
+    cell_names = {}
+    for instance in sorted(cone) + sorted(gates):
+        cell_number += 1
+        cell_names[instance] = 'eco_cell_%d' % cell_number
+    for instance in sorted(cone) + sorted(gates):
+        pins = []
+        for pin, net in sorted(new.pins[instance].items()):
+            if instance in gates and pin in ('CLK', 'SE'):
+                continue
+            pins.append('%s {%s %s}' % (pin, *reference(net)))
+        lines.append('eco_add_cell %s %s {%s}' % (cell_names[instance], new.cells[instance], ' '.join(pins)))
+
+    # Old registers take their new data cones
+    for instance in changed:
+        old_instance = old_registers[register_name(instance)]
+        lines.append('eco_connect {%s} D {%s %s}' % (old_instance, *reference(new.pins[instance]['D'])))
+
+    # Old cones that nothing reads any more
+    loads = {net: set(pins) for net, pins in old_graph.loads.items()}
+    work = []
+    for instance in changed:
+        old_instance = old_registers[register_name(instance)]
+        net = old.pins[old_instance]['D']
+        loads[net].discard((old_instance, 'D'))
+        work.append(net)
+    dead = set()
+    while work:
+        net = work.pop()
+        if loads.get(net) or net in old.outputs or net not in old_graph.driver:
+            continue
+        instance, _ = old_graph.driver[net]
+        if old_graph.kind(instance) != 'logic' or instance in dead:
+            continue
+        if any(loads.get(n) or n in old.outputs for p, n in old.pins[instance].items()
+               if old_graph.is_output(instance, p)):
+            continue
+        dead.add(instance)
+        for pin, source in old.pins[instance].items():
+            if not old_graph.is_output(instance, pin):
+                loads[source].discard((instance, pin))
+                work.append(source)
+    for instance in sorted(dead):
+        lines.append('eco_remove_cell {%s}' % instance)
+    print('eco cones: %d old cells read by nothing any more' % len(dead))
+
+    # New registers: clock, scan enable and chain place from their siblings
+    chains = []
+    for line in open(args.chains):
+        if line.startswith('#') or not line.strip():
+            continue
+        chain, position, flop, inverted = line.split()
+        chains.append([int(chain), int(position), flop.replace('\\', ''), int(inverted)])
+    order = defaultdict(list)
+    for chain, position, flop, inverted in sorted(chains):
+        order[chain].append([flop, inverted])
+    for instance in added:
+        name = register_name(instance)
+        sibling_name = None
+        for new_pattern, old_pattern in siblings:
+            if fnmatch.fnmatchcase(name, new_pattern.replace('[', '[[]')):
+                sibling_name = name.replace(new_pattern.rstrip('*'), old_pattern.rstrip('*'), 1)
+        if sibling_name is None or sibling_name not in old_registers:
+            raise SystemExit('eco cones: no sibling for the new register %s' % name)
+        sibling = old_registers[sibling_name]
+        master = twins.get(new.cells[instance], new.cells[instance])
+        clock = new.pins[instance]['CLK']
+        pins = ['D {%s %s}' % reference(new.pins[instance]['D']), 'QN {%s %s}' % reference(new.pins[instance]['QN'])]
+        if clock in new.inputs:
+            pins.append('CLK {old %s}' % old.pins[sibling]['CLK'])
+        else:
+            pins.append('CLK {%s %s}' % reference(clock))
+        pins.append('SE {old %s}' % old.pins[sibling]['SE'])
+        lines.append('eco_add_register {%s} %s {%s} {%s}' % (instance, master, sibling, ' '.join(pins)))
+
+        # Chain: the new flop follows its sibling
+        for chain, flops in order.items():
+            names = [f[0] for f in flops]
+            if sibling not in names:
+                continue
+            position = names.index(sibling)
+            if position == len(names) - 1:
+                raise SystemExit('eco cones: sibling %s ends chain %d' % (sibling, chain))
+            successor = names[position + 1]
+            lines.append('eco_chain {%s} {%s}' % (instance, successor))
+            flops.insert(position + 1, [instance, 1 - flops[position][1]])
+            for later in flops[position + 2:]:
+                later[1] = 1 - later[1]
+            break
+        else:
+            raise SystemExit('eco cones: sibling %s is on no chain' % sibling)
+
+    # Clock gates of new registers hang where their siblings' gates do
+    for gate in sorted(gates):
+        flops = [i for i in added if new.pins[i]['CLK'] == new.pins[gate]['GCLK']]
+        sibling = None
+        for instance in flops:
+            for new_pattern, old_pattern in siblings:
+                name = register_name(instance)
+                if fnmatch.fnmatchcase(name, new_pattern.replace('[', '[[]')):
+                    candidate = old_registers.get(name.replace(new_pattern.rstrip('*'), old_pattern.rstrip('*'), 1))
+                    if candidate:
+                        sibling = candidate
+        if sibling is None:
+            raise SystemExit('eco cones: no sibling for the clock gate of %s' % ' '.join(flops))
+        driver = old_graph.driver.get(old.pins[sibling]['CLK'])
+        if not driver or old_graph.kind(driver[0]) != 'gate':
+            raise SystemExit('eco cones: sibling %s of a gated register is not gated' % sibling)
+        old_gate = driver[0]
+        lines.append('eco_clock_gate %s {%s} {old %s} {old %s}' % (cell_names[gate], old_gate,
+                                                                  old.pins[old_gate]['CLK'], old.pins[old_gate]['SE']))
+
+    with open(args.tcl, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    with open(args.chains_out, 'w') as handle:
+        handle.write('# chain position flop inverted\n')
+        for chain in sorted(order):
+            for position, (flop, inverted) in enumerate(order[chain]):
+                handle.write('%d %d %s %d\n' % (chain, position, flop.replace('[', '\\[').replace(']', '\\]'),
+                                                inverted))
+    if args.frozen_out:
+        write_frozen(args, sorted(dead), sorted({register_name(i).split('[')[0] for i in added}))
+    print('eco cones: %d new nets; edits in %s' % (count, args.tcl))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -85,7 +85,8 @@ mean clock arrival of the top's own registers.
 | `scripts/` | the own checks: scan shift, reset, flat timing, layout targets, power ratios, summed drop, bump feed points, floorplan check, the ROUNDS bench runner and the mutant proofs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
-| `designs/` | design descriptions read by the sign-off command |
+| `designs/` | design descriptions read by the sign-off command; the `_eco` ones name release 1.2's patched sources |
+| `eco/` | release 1.2's change to release 1.1's RTL and benches, as a patch that the build applies to a copy (`eco.mk`) |
 | `doc/` | specification, interface, design review, known issues |
 | `runs/` | run table, run records and the recorded sign-off figures |
 
@@ -95,10 +96,14 @@ You need the installed tools that `tools/README.rst` lists and the
 sign-off command `signoff`, which is the project's sign-off.
 
     make ci              # the continuous-integration checks (the test command)
-    make signoff         # both levels to GDS, sign-off of each, then the own checks
-    make release         # both levels with the release bars, after make signoff
-    make views           # the hand-off views of both levels
+    make signoff         # both levels to GDS and release 1.2's ECO on them, sign-off of
+                         # each of the four configurations, then the own checks
+    make release         # the release bars of every configuration, after make signoff
+                         # (RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco" for release 1.2's)
+    make views           # release 1.1's hand-off views of both levels
     make views-check     # each view read back in a fresh session
+    make views-eco views-check-eco   # release 1.2's hand-off views, and their read-back
+    make eco-layouts equiv-eco       # release 1.2's ECO to GDS, and its equivalence with the patched RTL
     make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
     make rounds-bench    # the long ROUNDS bench on the RTL and on its mutant (about 1 h)
     make mutant-proofs   # the partition properties behind two mutants (up to 1 h; fails on one, see Open items)
