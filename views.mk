@@ -2,7 +2,8 @@
 
 .PHONY: views views-bpd_cluster views-check
 
-views: views-bpd_partition views-bpd_cluster
+# Release 1.1's views, and release 1.2's from the ECO'd layouts
+views: views-bpd_partition views-bpd_cluster views-eco
 
 # Views of the final cluster, one corner in each session
 # The sessions take VIEWS_THREADS in place of THREADS, which every stage's
