@@ -131,6 +131,13 @@ eco-layouts: $(ECO_PART)/final/final.gds $(ECO_PART)/views/bpd_partition_ss.lib 
 $(addprefix function-,$(ECO_LEVELS)): function-%: $(ECO_SRC)/stamp
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$*.function
 
+# The partition properties behind the cluster's surviving mutants, on the
+# patched RTL
+.PHONY: mutant-proofs-eco
+mutant-proofs-eco: $(ECO_SRC)/stamp
+	$(PYTHON) scripts/mutant_proofs.py --design-suffix _eco --sources $(ECO_SRC) --out $(ECO)/mutant_proofs \
+	  --jobs $(MUTANT_PROOF_JOBS)
+
 # Equivalence of the ECO'd partition, chains stitched, with the patched RTL
 equiv-eco: $(ECO_PART)/final/final.gds
 	$(call equiv_run,bpd_partition,designs/bpd_partition_eco.json,$(ECO_RTL),$(ECO_PART)/final/bpd_partition.v,$(ECO_PART)/synth/hints,$(ECO_PART)/equiv,scan_out,scan_en=0)

@@ -174,13 +174,13 @@ MODEL = [
 ]
 
 
-def prove(entry, out, seconds):
+def prove(entry, out, seconds, suffix="", sources=""):
     name = entry["name"]
     work = os.path.join(out, name)
     os.makedirs(work, exist_ok=True)
     level = entry["level"]
-    design = json.load(open(os.path.join(ROOT, "designs", level + ".json")))
-    source = os.path.join(ROOT, entry["file"])
+    design = json.load(open(os.path.join(ROOT, "designs", level + suffix + ".json")))
+    source = os.path.join(ROOT, sources, entry["file"])
     watched = os.path.join(work, os.path.basename(entry["file"]))
     edit(source, entry["module"], entry["edits"], watched)
     files = [watched if os.path.join(ROOT, path) == source else os.path.join(ROOT, path) for path in design["files"]]
@@ -230,6 +230,8 @@ def main():
     parser.add_argument("--only", action="append")
     parser.add_argument("--seconds", type=int, default=3600)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design-suffix", default="", help="read designs/LEVEL<suffix>.json")
+    parser.add_argument("--sources", default="", help="folder that holds the property files' rtl/")
     args = parser.parse_args()
     entries = tomllib.load(open(args.config, "rb"))["property"]
     if args.only:
@@ -242,7 +244,8 @@ def main():
 
     # two engines a property, each property in its own folder
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        verdicts = list(pool.map(lambda entry: prove(entry, os.path.abspath(args.out), args.seconds), entries))
+        verdicts = list(pool.map(lambda entry: prove(entry, os.path.abspath(args.out), args.seconds,
+                                                      args.design_suffix, args.sources), entries))
     for entry, (verdict, detail) in zip(entries, verdicts):
         ok = verdict == entry["expect"]
         failed += not ok
