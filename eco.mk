@@ -138,6 +138,12 @@ mutant-proofs-eco: $(ECO_SRC)/stamp
 	$(PYTHON) scripts/mutant_proofs.py --design-suffix _eco --sources $(ECO_SRC) --out $(ECO)/mutant_proofs \
 	  --jobs $(MUTANT_PROOF_JOBS)
 
+# The long ROUNDS bench on the patched RTL and on its counter mutant
+.PHONY: rounds-bench-eco
+rounds-bench-eco: $(ECO_SRC)/stamp
+	BENCH_SIM="$(BENCH_SIM)" $(PYTHON) scripts/rounds_bench.py --design bpd_cluster_eco --sources $(ECO_SRC) \
+	  --out $(ECO)/rounds_bench
+
 # Equivalence of the ECO'd partition, chains stitched, with the patched RTL
 equiv-eco: $(ECO_PART)/final/final.gds
 	$(call equiv_run,bpd_partition,designs/bpd_partition_eco.json,$(ECO_RTL),$(ECO_PART)/final/bpd_partition.v,$(ECO_PART)/synth/hints,$(ECO_PART)/equiv,scan_out,scan_en=0)

@@ -45,15 +45,16 @@ def simulator():
     return command
 
 
-def build(variant, folder, design, threads):
+def build(variant, folder, design, threads, sources):
     folder.mkdir(parents=True, exist_ok=True)
     files = [ROOT / path for path in design["files"]]
     if variant == "mutant":
-        parent = edited(PARENT_FILE, PARENT_EDITS, folder / Path(PARENT_FILE).name)
-        files = [parent if path == ROOT / PARENT_FILE else path for path in files]
-        files.append(edited(COUNTER_FILE, COUNTER_EDITS, folder / "bpd_event_counter_mutant.v"))
+        parent_file = Path(sources) / PARENT_FILE
+        parent = edited(parent_file, PARENT_EDITS, folder / parent_file.name)
+        files = [parent if path == ROOT / parent_file else path for path in files]
+        files.append(edited(Path(sources) / COUNTER_FILE, COUNTER_EDITS, folder / "bpd_event_counter_mutant.v"))
     bench = design["bench"]
-    models = [ROOT / path for path in bench["files"] if path.startswith("tb/models/")]
+    models = [ROOT / path for path in bench["files"] if "tb/models/" in path]
     command = simulator() + [
         "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -92,13 +93,15 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--seconds", type=int, default=7200)
+    parser.add_argument("--design", default="bpd_cluster", help="read designs/DESIGN.json")
+    parser.add_argument("--sources", default="", help="folder that holds the design's rtl/")
     args = parser.parse_args()
-    design = json.load(open(ROOT / "designs" / "bpd_cluster.json"))
+    design = json.load(open(ROOT / "designs" / (args.design + ".json")))
     period = design["clocks"][0]["period_ns"]
     out = Path(args.out).resolve()
     variants = ("rtl", "mutant")
     for variant in variants:
-        error = build(variant, out / variant, design, args.threads)
+        error = build(variant, out / variant, design, args.threads, args.sources)
         if error:
             print("%s: %s" % (variant, error))
             print("ROUNDS BENCH FAIL")
