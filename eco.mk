@@ -88,6 +88,13 @@ $(ECO_PART)/final/bpd_partition.png: $(ECO_PART)/final/final.gds $(call stale,$(
 	PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
 	$(call record,$(ECO_PART)/stamps/final_picture,flow/common/picture.tcl)
 
+# Picture of the ECO's new cells alone, in place among the macros
+$(ECO_PART)/final/bpd_partition_eco_cells.png: $(ECO_PART)/final/final.gds scripts/eco_picture_def.py flow/common/picture.tcl
+	$(PYTHON) scripts/eco_picture_def.py --def $(ECO_PART)/final/final.def --cells $(ECO_PART)/eco2/new_cells.txt \
+	  --out $(ECO_PART)/final/eco_cells.def
+	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(ECO_PART)/final/eco_cells.def PICTURE_LEFS= PICTURE_PNG=$@ \
+	PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
+
 eco-partition: $(ECO_PART)/final/final.gds
 eco-views: $(ECO_PART)/views/bpd_partition_ss.lib
 
