@@ -162,7 +162,7 @@ ECO_TOP_FINAL_STAGES ?= $(ECO_PART)/final/final.gds $(ECO_PART)/views/bpd_partit
 ECO_GATE := GATE_PART_NETLIST=$(ECO_PART)/final/bpd_partition.v GATE_PART_CHAINS=$(ECO_PART)/final/scan_chains.txt \
 	GATESIM=$(ECO)/gatesim
 ECO_OWN_CHECKS := eco-gatesim eco-flat-timing eco-layout-targets eco-grid-vias eco-power-ratio-bpd_partition \
-	eco-power-ratio-bpd_cluster eco-ir-sum eco-equiv
+	eco-power-ratio-bpd_cluster eco-ir-sum eco-equiv eco-cluster-layout
 .PHONY: $(ECO_OWN_CHECKS)
 
 eco-gatesim: $(ECO_TOP_FINAL_STAGES)
@@ -185,6 +185,16 @@ eco-layout-targets: $(ECO_TOP_FINAL_STAGES)
 	done; \
 	$(MAKE) --no-print-directory layout-targets-bpd_cluster TOP_FINAL_STAGES= TOP_TIMING_VIEWS=$(ECO_PART)/views || status=1; \
 	exit $$status
+
+# The top's own layout, which the ECO leaves as release 1.1's: its DEF must
+# equal release 1.1's byte for byte
+eco-cluster-layout: $(ECO_TOP_FINAL_STAGES)
+	@if cmp -s $(TOP)/final/final.def $(ECO_TOP)/final/final.def; then \
+	  echo "cluster layout: PASS, $(ECO_TOP)/final/final.def equals release 1.1's $(TOP)/final/final.def"; \
+	else \
+	  echo "cluster layout: FAIL, $(ECO_TOP)/final/final.def differs from release 1.1's $(TOP)/final/final.def"; \
+	  cmp $(TOP)/final/final.def $(ECO_TOP)/final/final.def 2>&1 | head -n 1; exit 1; \
+	fi
 
 eco-grid-vias: $(ECO_TOP_FINAL_STAGES)
 	$(MAKE) --no-print-directory grid-vias GRID_LEF=$(ECO_PART)/views/bpd_partition.lef

@@ -8,7 +8,7 @@ partition_views = "build/eco/bpd_partition/views"
 
 [files]
 synth = "build/bpd_cluster/synth/synth.v"
-def = "build/bpd_cluster/final/final.def"
+def = "build/eco/bpd_cluster/final/final.def"
 gds = "build/eco/bpd_cluster/final/final.gds"
 
 [[macro]]
@@ -124,10 +124,14 @@ reason = "each reset input reaches only two-flop synchronizers, one in each doma
 module = "bpd_rotate"
 reason = "bpd_rotate only chooses the X or the Z rotation by code_type. u_part1, u_part3, u_part5 and u_part7 tie code_type to 1'b1 (rtl/bpd_cluster.v line 1181 for u_part5), and bpd_partition copies it into code_type_q on the partition clock, whose edges the root gate passes throughout the core reset, so a select stuck at 1 changes nothing in those partitions once reset has acted (mutant 16 of the last draw). The keep covers the module in all eight partitions, so the same fault in the X partitions u_part0, u_part2, u_part4 and u_part6, where it is real, is not drawn either."
 
-# Release 1.1's top layout, unchanged
+# Release 1.1's top, unchanged
+# The ECO writes the top's DEF byte for byte as release 1.1's, and the check
+# refuses a start that equals the final layout, so it starts from release
+# 1.1's final netlist. Places, wires, pins and outline are held by the own
+# check eco-cluster-layout, which compares the two DEFs.
 [frozen]
-start = "build/bpd_cluster/final/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/bpd_cluster/final/bpd_cluster.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
 reason = "the partition keeps its pins and outline, so the top is not laid out again"
 
 [[goal]]
@@ -139,11 +143,7 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
+figure = "cells_resized"
 max = 0
 
 # Slack no worse than release 1.1's (R6: setup 0.0 ps at SS, where the lockup
@@ -157,6 +157,14 @@ figure = "hold_slack_ns"
 min = 0.0067
 
 # Faults of the own checks on the ECO'd partition and release 1.1's top
+[[fault]]
+name = "cluster_layout_moved"
+build = "python3 tests/faults/move_partition_def.py build/eco/bpd_cluster/final/final.def --instance u_part2 --microns 2.16"
+command = "make --no-print-directory eco-cluster-layout ECO_TOP_FINAL_STAGES="
+says = "cluster layout: FAIL"
+needs = ["build/bpd_cluster/final/final.def", "build/eco/bpd_cluster/final/final.def"]
+release = true
+
 [[fault]]
 name = "cut_scan_chain"
 build = "python3 tests/faults/cut_scan_chain.py build/bpd_cluster/final/bpd_cluster.v build/bpd_cluster/place/scan_chains.txt"
