@@ -320,7 +320,10 @@ layout files are also in ``build/bpd_cluster/final/`` after
    ``constraints/bpd_cluster/``.
 
 Each level's views have the same names under ``build/NAME/views/``, where
-``NAME`` is ``bpd_partition`` or ``bpd_cluster``:
+``NAME`` is ``bpd_partition`` or ``bpd_cluster``. These are release 1.1's.
+Release 1.2's set, from the ECO'd partition and the cluster around it,
+has the same files under ``build/eco/NAME/views/``, and ``make views``
+writes both sets (see Release 1.2 below):
 
 ============================  ==============================================
 file                          contents
@@ -407,6 +410,25 @@ gap is decoded without the previous window's decisions, as after a core
 reset. The frame updates of skipped windows are missing, so the frame of
 that code module must be restarted or rebuilt by your software (Foamflower-BPD
 interface, Partition registers).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only partition register UNSOLVED at address 22
+(Foamflower-BPD interface, Partition registers). It is made as an ECO on
+release 1.1's partition, so the partition's outline, pins, macros, grid
+and every released cell's place stay as they were, and the cluster's own
+layout is release 1.1's, byte for byte in its DEF. Only the partition's
+inside changes: 413 cells are added and 113 removed near the register
+block (run R7). Release 1.2's views have the same names as release 1.1's,
+under ``build/eco/bpd_partition/views/`` and ``build/eco/bpd_cluster/views/``.
+The cluster's LEF, pins, outline and bump map are unchanged, so a chip
+floorplan made for release 1.1 takes release 1.2 as it is, but you must
+take every timing model, netlist, SPEF and GDS from the new set. In run V3
+the models lay within 3.9 ps (partition) and 3.4 ps (cluster) of the
+layout at every port. The cluster draws 552.2 mW at full load in its
+release 1.2 sign-off configuration, which gives each partition copy its
+own 68.341 mW (run R7).
 
 Known limitations
 -----------------

@@ -33,6 +33,18 @@ Design
 Verification
 ------------
 
+- UNSOLVED (release 1.2): its wrap from 0xFFFFFFFF to 0 is not tested; the
+  cluster bench does not read it right after a core reset, so a count that
+  survives reset is caught there only at the end of the next case; a ring
+  write to address 22 in the cycle of a count is not tested; and the reads
+  at the edge that writes the result and the edge before rest on the two
+  unsolved windows of ``part_strengths_x``.
+- Release 1.2's cluster configuration starts its frozen check from release
+  1.1's final netlist, since the sign-off command refuses a start equal to
+  the final layout, and the ECO leaves the cluster's DEF as it was. Places,
+  wires, pins and outline are held by ``make eco-cluster-layout``, which
+  requires the two DEFs to be equal byte for byte.
+
 - The cluster bench checks the merger's order when requests meet, with one
   test (``test_merger_order`` in ``+test=basic``) in which partition 7 and
   partitions below the last one served request in the same cycle. Other
@@ -55,14 +67,13 @@ Verification
   ``ac_valid`` in a decoder and the inverted bit 1 of a relay's solution
   count change no output if two partition properties hold. ``make
   mutant-proofs`` proved both on release 1.0's RTL (run MP1). On release
-  1.1's RTL it proves the first, but the second
-  (``relay_decisions_odd_after_load``) had no answer after 3,607 s, nor
-  after 7,004 s, nor after 1,806 s with the loader's ready signal cut free,
-  so ``make
-  mutant-proofs`` fails and mutant 104 is unanswered there (run MP2). In a
-  trial on commit e348784, which has the same relay but the older loader,
-  the same property was proved in 45 s. The step from each
-  property to the mutant is an argument read from the RTL, and the proofs
+  1.1's RTL the second (``relay_decisions_odd_after_load``) had no answer
+  after 3,607 s, nor after 7,004 s (run MP2). It is now proved together
+  with eleven lemmas on the relay's row pipe, which make it inductive, in
+  about 10 s, and a control property that asks for a decision with every
+  lemma true is reached, so the lemmas leave decisions reachable (run MP3,
+  which also proves it on release 1.2's RTL). The step from each property
+  to the mutant is still an argument read from the RTL, and the proofs
   hold ``scan_en`` at 0; a direct proof of each mutant against the RTL had
   no answer.
 - The rotation module ``bpd_rotate`` is kept out of the cluster's mutant
@@ -144,10 +155,11 @@ Verification
 - The schedule check in ``model/schedule.py`` simulates the specified
   timing; it does not read the RTL. The RTL's timing is covered only through
   the benches' results and the ITER_CYCLES figure.
-- The cluster's sign-off configuration gives each partition copy 68.704
+- Release 1.1's cluster configuration gives each partition copy 68.704
   mW, the partition's full-load power of runs P5 and P6; the partition of
-  run R6 draws 68.344 mW, so the cluster's power and drop err high by
-  0.5%.
+  run R6 draws 68.344 mW, so release 1.1's cluster power and drop err high
+  by 0.5%. Release 1.2's cluster configuration takes the ECO'd partition's
+  own figure from the same ``make signoff`` (68.341 mW in run R7).
 - The cluster's flow scripts stop on an SDC name that matches nothing, an
   illegal cell, a loose supply pin and an unconstrained endpoint, but have
   no macro guard of their own.

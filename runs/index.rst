@@ -465,3 +465,58 @@ SIGNOFF_FLAGS=--record``), and it is not edited by hand.
      - 
      - 
      - ``2026-12-25-release-1-1.rst``
+   * - MP3
+     - fe96342
+     - bpd_partition
+     - mutant proofs on the RTL of release 1.1, the relay property with its lemmas: both properties proved (1,495 s and 10 s), the three false controls reached; 5 of 5 as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-2-eco.rst``
+   * - MP4
+     - 2cf3b48
+     - bpd_partition
+     - the same mutant proofs on release 1.2's patched RTL (``make mutant-proofs-eco``): both properties proved (1,855 s and 10 s), the three controls reached; 5 of 5 as expected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-2-eco.rst``
+   * - RB3
+     - e2d3296
+     - bpd_cluster_eco
+     - long ROUNDS bench on release 1.2's patched RTL (``make rounds-bench-eco``): BENCH PASS after 1,048,640 packets, and BENCH FAIL on mutant 96 (ROUNDS reads 64)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4,311 s and 4,345 s, side by side with other runs
+     - ``2026-12-25-release-1-2-eco.rst``
+   * - R7
+     - 2cf3b48
+     - all four
+     - clean make signoff with --record: bpd_partition PASS (28 checks), bpd_cluster PASS (29), bpd_partition_eco PASS (29), bpd_cluster_eco FAIL (28 passed; frozen and goals failed on the configuration's frozen start); 15 of 16 own checks passed, eco-ir-sum not run
+     - +43.0 / 0.0 (latch), both releases
+     - 0
+     - +10.0 / +11.7, both releases
+     - 0
+     - 0 (router and sign-off drc)
+     - ECO: 413 cells added, 113 removed, 768 nets rerouted; partition 68.341 mW, cluster 552.25 mW
+     - ``2026-12-25-release-1-2-eco.rst``
+   * - V3
+     - 2cf3b48
+     - both
+     - release 1.2's views written and read back on R7's build: 14 sessions PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model within 3.9 ps (partition) and 3.4 ps (cluster) of the layout
+     - ``2026-12-25-release-1-2-eco.rst``

@@ -14,25 +14,32 @@ holds the register-ring node and gates each partition's clock.
 `flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
 the partition's is `doc/images/bpd_partition_final.png`.*
 
-**Status: release 1.1, from commit 61d3ae4.** Release 1.1 removes
-release 1.0's one functional limitation: a partition with decoding
-disabled skips its windows instead of stopping the cluster's syndrome
-stream, so a partition can be taken out of service (Foamflower-BPD
-interface, Partition registers). One `make signoff` from a fresh clone of
-commit 61d3ae4, run R6 (1 h 2 min at 8 threads), gave SIGNOFF PASS at both
-levels (partition 28 checks, cluster 29) and every own check passed. R6
-also wrote the recorded figures (`runs/signoff.csv`), since the new layout
-moved them, so its record check was not compared; the sign-off command's
-release bars, run RL2 on R6's build, then judged every check, the record
-included, and passed at both levels (partition 30 checks, cluster
-31), each planted fault of the own checks turning its check from
-pass to fail (5 and 8 faults). The hand-off views of both levels were
-built and read back on the same build (run V2). Commits after 61d3ae4
-change only the records, documents and pictures. The table comes from R6
-unless its row names another run; what is still open is under
-[Open items](#open-items). See `runs/2026-12-25-release-1-1.rst`; release
-1.0 (commit 4771976, runs R5, RL1 and V1) is recorded in
-`runs/2026-12-24-clean-run-r5.rst`.
+**Status: release 1.1, from commit 61d3ae4, is signed off. Release 1.2
+is built and tested, and not yet signed off.** Release 1.2 adds one
+partition register, UNSOLVED at address 22, which counts the windows that
+finish unsolved, so that the control software can watch each decoder's
+failure rate (Foamflower-BPD interface, Partition registers). It is made as
+a functional ECO on release 1.1's routed partition (`eco/`, `eco.mk`), and
+the cluster keeps release 1.1's layout around eight copies of the ECO'd
+partition. One `make signoff` from a fresh clone of commit 2cf3b48, run R7
+(9,790 s at 8 threads, on a machine with no earlier build), rebuilt
+release 1.1 and the ECO to GDS. Release 1.1's two configurations passed
+again with R6's figures, the ECO'd partition passed (29 checks, its frozen
+check and goals included), and every own check of both releases passed
+but the ECO's summed drop, which waits for the cluster's report. The ECO'd
+cluster failed its frozen check, because its configuration named release
+1.1's DEF as its start, and the ECO's DEF equals it byte for byte, which the
+check refuses. Commit 1712020 starts that check from release 1.1's netlist
+and adds an own check that the two DEFs are equal; a clean run of it, R8,
+is recorded in `runs/2026-12-25-release-1-2-eco.rst` as far as it got.
+Release 1.2 is declared only when one clean run gives SIGNOFF PASS for all
+four configurations and the ECO's release bars pass. Release 1.2's hand-off
+set is built in `build/eco/NAME/views/` and was read back on R7's build
+(run V3). The table gives release 1.1's figures from R6 unless its row
+names another run; release 1.2's are in the run record. What is still open
+is under [Open items](#open-items). Release 1.1 is recorded in
+`runs/2026-12-25-release-1-1.rst`, release 1.0 (commit 4771976, runs R5,
+RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,7 +64,9 @@ unless its row names another run; what is still open is under
 | scan shift through every chain | no lost or flipped bit | pass: 7 partition chains of 1,243 to 1,244 flops, 8 top chains of 8,960 to 9,770 cycles | R6 |
 | control outputs after reset | never unknown | pass at both levels | R6 |
 | mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R6 |
-| the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 96 and passes on the RTL (RB2); the partition property under which mutant 100 changes no output is proved (MP2); the one behind mutant 104 was proved on release 1.0's RTL (MP1) and is undecided after an hour on this RTL, so mutant 104 is unanswered here | RB2, MP2 |
+| the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 96 and passes on the RTL (RB2; on release 1.2's RTL RB3); the partition properties under which mutants 100 and 104 change no output are proved, the one behind 104 with lemmas that make it inductive (MP3; on release 1.2's RTL MP4) | RB2, RB3, MP3, MP4 |
+| UNSOLVED (release 1.2) | counts unsolved windows, read at both levels | the partition bench reads it against the model after every window, across a skip, around a core reset in mid-window and at the edge that writes the result; the cluster bench over the ring in all eight partitions; each check failed on a bad counter | R7 |
+| ECO goals (release 1.2) | partition: at most 600 cells added, 200 removed, none resized or moved, 1,500 nets rerouted, setup and hold within 5 ps of release 1.1's | 413 added, 113 removed, 0 resized, 0 moved, 768 nets rerouted; setup +43.0 ps, hold +10.0 ps | R7 |
 | a partition out of service | the others' stream goes on | the partition bench's `skip`, `skip_burst` and `fold_burst` tests and the cluster bench's `skip` test pass | R6 |
 | hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 3.9 ps (partition), 3.4 ps (cluster) | V2 |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS (28 checks); cluster: PASS (29 checks); the record written, not compared | R6 |
@@ -100,13 +109,14 @@ sign-off command `signoff`, which is the project's sign-off.
                          # each of the four configurations, then the own checks
     make release         # the release bars of every configuration, after make signoff
                          # (RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco" for release 1.2's)
-    make views           # release 1.1's hand-off views of both levels
-    make views-check     # each view read back in a fresh session
-    make views-eco views-check-eco   # release 1.2's hand-off views, and their read-back
+    make views           # the hand-off views of both levels, release 1.1's and release 1.2's
+    make views-check     # each of release 1.1's views read back in a fresh session
+    make views-check-eco # each of release 1.2's views read back
     make eco-layouts equiv-eco       # release 1.2's ECO to GDS, and its equivalence with the patched RTL
     make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
     make rounds-bench    # the long ROUNDS bench on the RTL and on its mutant (about 1 h)
-    make mutant-proofs   # the partition properties behind two mutants (up to 1 h; fails on one, see Open items)
+    make mutant-proofs   # the partition properties behind two mutants (about 30 min)
+    make rounds-bench-eco mutant-proofs-eco   # the same two on release 1.2's patched RTL
 
 The test command is `make ci`. Set `THREADS` to pin the thread count of the
 layout tools (8 by default): every layout stage's content stamp includes it,
@@ -114,7 +124,9 @@ and runs repeat exactly only at a fixed count. The own checks take
 `CHECK_THREADS` instead. `make signoff` keeps each step's log and result in
 `build/signoff_steps/`.
 
-`make views` writes the hand-off set of each level to `build/NAME/views/`:
+`make views` writes release 1.1's hand-off set of each level to
+`build/NAME/views/`, and release 1.2's, from the ECO'd partition and the
+cluster around it, to `build/eco/NAME/views/`. Each set holds
 the GDS (the cluster's with the eight partition copies), the LEF abstract,
 Liberty models at SS, TT and FF, each written in a session of its own, the
 final netlist, the SPEF of the kit's one extraction corner and the SDC of
@@ -131,6 +143,15 @@ removes the stalled stream of a partition with decoding off. What stays
 open is known and listed, with its reasons, in `doc/known_issues.rst`; the
 main items are:
 
+- Release 1.2 is not signed off until one clean `make signoff` gives
+  SIGNOFF PASS for all four configurations with every own check passing,
+  and the ECO's release bars pass (see Status). In R7 the ECO'd cluster
+  failed its frozen check on a configuration fault, since fixed.
+- The ECO'd cluster's frozen check starts from release 1.1's netlist,
+  because the sign-off command refuses a start equal to the final layout
+  and the ECO leaves the cluster's DEF byte for byte as it was. The own
+  check `eco-cluster-layout`, which compares the two DEFs, stands in for
+  places, wires, pins and outline.
 - The memories have typical-only views, so every timing, power and drop
   figure that involves them is an estimate (`doc/power_ir.rst`).
 - The cluster's drop rests on the partition LEF listing each supply strap
@@ -138,14 +159,14 @@ main items are:
   5,200 crossings (all present in R6); with whole straps the drop analysis
   joins them at their middles only and read 3.88% (run C10).
 - Three control mutants of the cluster survive sign-off's draw (17 of 20
-  caught against a bar of 14). A long bench outside sign-off catches one
-  (RB2), and a partition property, proved on the RTL from any start state
-  after reset, shows that the second changes no output (MP2). The property
-  behind the third (mutant 104, a relay's solution count) was proved on
-  release 1.0's RTL (MP1) but was undecided on this RTL after 3,607 s,
-  and again after 7,004 s, which counts as a fail, so that mutant has no
-  answer. Sign-off does not
-  count these answers, and neither check is part of `make ci`.
+  caught against a bar of 14), in release 1.1 and in release 1.2. A long
+  bench outside sign-off catches one (RB2, RB3), and partition properties,
+  proved on the RTL from any start state after reset, show that the other
+  two change no output (MP3, MP4). Mutant 104's property, undecided on
+  release 1.1's RTL in run MP2, is proved with eleven lemmas on the relay's
+  row pipe in 10 s. The step from each property to its mutant is an
+  argument read from the RTL, sign-off does not count these answers, and
+  neither check is part of `make ci`.
 - Hold across the levels is thin at FF (+10.3 ps flat, +11.7 ps in the
   cluster's sign-off), and the scan lockup latches borrow up to 76.4 ps in
   mission mode, which shows as 0.0 ps of setup slack at the cluster.
