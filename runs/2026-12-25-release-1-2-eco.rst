@@ -220,6 +220,12 @@ them. The summary that ``make signoff`` printed::
     signoff: SIGNOFF PASS bpd_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     signoff: SIGNOFF PASS bpd_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Among the own checks, ``eco-equiv`` proved the ECO'd partition's final
+netlist, with its scan outputs removed and ``scan_en`` held at 0, equal to
+the patched RTL (33 s), and the scan shift, the reset simulation, flat
+timing, the layout targets, the grid vias and the power ratios passed on
+the ECO'd netlists.
+
 Release 1.1 rebuilt unchanged: both of its configurations passed with every
 figure equal to run R6's (partition setup +43.0 ps and hold +10.0 ps,
 cluster 0.0 ps and +11.7 ps, power 68.344 and 555.16 mW, wire length
@@ -250,7 +256,12 @@ with an identical start, are held by a new own check,
 ``eco-cluster-layout``, which requires the two DEFs to be equal byte for
 byte. R7's two DEFs are equal. The check passes on the development build,
 whose layouts equal R7's, and fails there with a partition moved 2.16 um
-(a planted fault of the configuration) or with the ECO's DEF missing.
+(a planted fault of the configuration) or with the ECO's DEF missing. A
+run of the fixed configuration with ``--only frozen,slack,goals`` on the
+development build passed frozen (4 of 4 items, no change) and slack, and
+the ECO's five goals (no cell added, removed or resized, setup 0.0 ps,
+hold +11.7 ps); the two locked goals on the bench's window and the die
+area had no figure in such a partial run.
 
 Before and after
 ~~~~~~~~~~~~~~~~
