@@ -111,21 +111,22 @@ was needed.
 
 Each level that the ECO touches has its own sign-off configuration,
 ``signoff/bpd_partition_eco.toml`` and ``signoff/bpd_cluster_eco.toml``,
-which include the level's locked limits. Their ``[frozen]`` tables start
-from release 1.1's final DEF. At the partition they keep the ports, pins,
+which include the level's locked limits. The partition's ``[frozen]``
+table starts from release 1.1's final DEF and keeps the ports, pins,
 outline, placement and clock tree, with the new cells and the 113 removed
-names listed as exceptions. At the cluster they also keep every cell and
-connection, and the base layers (the same cells in the same places, fill
-too), with no exception. Their goals:
+names listed as exceptions. The cluster's starts from release 1.1's final
+netlist and keeps the ports, every cell and connection, the clock tree and
+the logic, with no exception, and the own check ``eco-cluster-layout``
+holds the layout (in R7 it started from the DEF, see below). Their goals:
 
 =====================  ========================  ========================
 goal                   bpd_partition_eco         bpd_cluster_eco
 =====================  ========================  ========================
 cells added            at most 600               0
 cells removed          at most 200               0
-cells resized          0                         (not set)
-cells moved            0                         0
-nets rerouted          at most 1,500             0
+cells resized          0                         0
+cells moved            0                         (the DEFs equal)
+nets rerouted          at most 1,500             (the DEFs equal)
 setup slack            at least +38 ps (release  at least 0.0 ps
                        1.1's +43.0 less 5 ps)    (release 1.1's)
 hold slack             at least +5 ps (+10.0     at least +6.7 ps (+11.7
