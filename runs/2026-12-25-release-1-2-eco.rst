@@ -364,6 +364,10 @@ partition in the same run.
 What was not run or not met
 ---------------------------
 
+- No clean run has yet given SIGNOFF PASS for all four configurations: R7
+  failed the ECO'd cluster on its configuration, and R8 had not ended when
+  this record was written. The ECO's release bars have not run on a clean
+  build, and the ECO's summed drop (``eco-ir-sum``) has not run.
 - UNSOLVED's wrap from 0xFFFFFFFF to 0 is not tested, since it needs about
   4 billion windows or a look inside the design.
 - The cluster bench does not read UNSOLVED right after a core reset. A
