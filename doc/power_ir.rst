@@ -98,6 +98,7 @@ partition, typical over full      24.2%       24.2%       R7
 partition, idle over full         3.3%        3.3%        R7
 partition, sign-off power, full   68.344 mW   68.341 mW   R7
 partition, static drop VDD        0.583%      0.583%      R7
+partition, static drop VSS        0.540%      0.539%      R8
 cluster, standard cells, full     65.048 mW   65.078 mW   R7
 cluster, typical over full        28.1%       28.1%       R7
 cluster, idle over full           11.4%       11.4%       R7
@@ -110,8 +111,10 @@ The cluster's sign-off power falls because release 1.2's configuration
 gives each partition copy the ECO'd partition's own figure from the same
 run, where release 1.1's gives the older 68.704 mW. R7's report of the
 ECO'd partition, with its VSS drop, was lost when a later run emptied its
-folder, and R7 did not run the ECO's summed drop, since the ECO'd cluster's
-sign-off failed on its configuration (see the run record).
+folder, so that figure is from the clean run R8, whose ECO'd partition
+report equals R7's in every other figure. R7 did not run the ECO's summed
+drop, since the ECO'd cluster's sign-off failed on its configuration (see
+the run record).
 
 What the figures rest on
 ------------------------

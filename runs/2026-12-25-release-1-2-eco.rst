@@ -285,7 +285,7 @@ power, full load            68.344 mW             68.341 mW             555.16 m
 standard cells, full        12.319 mW             12.324 mW             65.048 mW             65.078 mW
 standard cells, typical     2.985 mW (24.2%)      2.987 mW (24.2%)      18.261 mW (28.1%)     18.272 mW (28.1%)
 standard cells, idle        0.401 mW (3.3%)       0.402 mW (3.3%)       7.411 mW (11.4%)      7.416 mW (11.4%)
-static drop VDD / VSS       0.583% / 0.540%       0.583% / see R8       0.826% / 0.903%       0.823% / 0.900%
+static drop VDD / VSS       0.583% / 0.540%       0.583% / 0.539%       0.826% / 0.903%       0.823% / 0.900%
 wire length                 322,517 um            325,261 um            317,056 um            317,056 um
 vias                        435,669               439,760               250,715               250,715
 placed cells                47,708                48,008                24,560                24,560
@@ -297,8 +297,9 @@ router markers, DRC         0, pass               0, pass               0, pass 
 The cluster's power falls by 2.9 mW because its configuration now gives
 each partition copy the ECO'd partition's own 68.341 mW, where release
 1.1's still gives release 1.0's 68.704 mW. The ECO'd partition's VSS drop
-was in its report, which the release step that followed R7 emptied
-before it was stopped (see below). Flat timing across both levels (the own
+was in R7's report, which the release step that followed R7 emptied
+before it was stopped (see below); the figure given is R8's, whose
+partition figures equal R7's in every other line. Flat timing across both levels (the own
 check) is unchanged: +13.0 ps into flops at SS, hold +10.3 ps at FF and
 +34.8 ps at SS, and the eight chain-output lockup latches borrow 23.8 to
 77.7 ps (release 1.1: 22.6 to 76.4 ps). The scan shift passes through the
