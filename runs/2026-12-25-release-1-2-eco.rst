@@ -344,13 +344,42 @@ What failed along the way
 The clean run R8
 ----------------
 
-R8 runs the same command in a fresh clone of commit 1712020 (with
-``SIGNOFF_JOBS=10``), then ``make release
-RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco"`` and ``make views
-views-check views-check-eco`` on its build. It started at 17:33:25 UTC.
+R8 ran the same command in a fresh clone of commit 1712020 (with
+``SIGNOFF_JOBS=10``), again with ``build/`` linked to an empty folder. It
+started at 17:33:25 UTC and ended at 19:29:10 UTC (6,945 s), with only the
+fixed-configuration check above beside it for its first minutes. Every
+configuration passed and every own check passed::
 
-When this record was written, R8 had not ended, so none of its results
-are given here.
+    signoff: signoff-bpd_partition        pass       1208 s
+    signoff: signoff-bpd_cluster          pass       2186 s
+    signoff: signoff-bpd_partition_eco    pass       1181 s
+    signoff: signoff-bpd_cluster_eco      pass       2135 s
+    signoff: gatesim ... ir-sum           pass (7 of 7)
+    signoff: eco-power-config             pass          0 s
+    signoff: eco-gatesim ... eco-cluster-layout   pass (9 of 9)
+    signoff: SIGNOFF PASS bpd_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: SIGNOFF PASS bpd_cluster_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+    signoff: SIGNOFF PASS bpd_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    signoff: SIGNOFF PASS bpd_partition_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    signoff: both levels pass and every own check passes
+
+Every sign-off figure of the three configurations that R7 also passed
+equals R7's. The ECO'd cluster passed its frozen check (ports, netlist,
+clock tree and logic unchanged from release 1.1's netlist) and its goals
+(no cell added, removed or resized, setup 0.0 ps, hold +11.7 ps), and
+``eco-cluster-layout`` found its DEF equal to release 1.1's. The ECO's
+summed drop, which R7 had not run, passed::
+
+    rail  partition  cluster  sum at 1.25 x load  limit
+    VDD   0.5830     0.8227   1.7571              3.0  pass
+    VSS   0.5394     0.9000   1.7993              3.0  pass
+
+``--record`` wrote the four configurations' figures to
+``runs/signoff.csv``, where release 1.1's rows are unchanged, and the
+power step wrote ``signoff/bpd_cluster_eco.power.toml`` (68.341 mW), both
+committed from R8's clone. After R8, ``make release
+RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco"`` (run RL4) and ``make
+views views-check views-check-eco`` (run V4) started on its build.
 
 CI
 --
@@ -365,10 +394,8 @@ partition in the same run.
 What was not run or not met
 ---------------------------
 
-- No clean run has yet given SIGNOFF PASS for all four configurations: R7
-  failed the ECO'd cluster on its configuration, and R8 had not ended when
-  this record was written. The ECO's release bars have not run on a clean
-  build, and the ECO's summed drop (``eco-ir-sum``) has not run.
+- The ECO's release bars (RL4) and views (V4) on R8's build had not ended
+  when this record was written.
 - UNSOLVED's wrap from 0xFFFFFFFF to 0 is not tested, since it needs about
   4 billion windows or a look inside the design.
 - The cluster bench does not read UNSOLVED right after a core reset. A

@@ -520,3 +520,14 @@ SIGNOFF_FLAGS=--record``), and it is not edited by hand.
      - 
      - model within 3.9 ps (partition) and 3.4 ps (cluster) of the layout
      - ``2026-12-25-release-1-2-eco.rst``
+   * - R8
+     - 1712020
+     - all four
+     - clean make signoff with --record: bpd_partition PASS (28 checks), bpd_cluster PASS (29), bpd_partition_eco PASS (29), bpd_cluster_eco PASS (30); every own check passed (17 of 17)
+     - +43.0 / 0.0 (latch), both releases
+     - 0
+     - +10.0 / +11.7, both releases
+     - 0
+     - 0 (router and sign-off drc)
+     - ECO: 413 cells added, 113 removed, 768 nets rerouted; drop summed 1.76% / 1.80%
+     - ``2026-12-25-release-1-2-eco.rst``

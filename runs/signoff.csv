@@ -13,6 +13,20 @@ bpd_cluster,setup_slack_ns,0
 bpd_cluster,synth_cells,15418
 bpd_cluster,timed_endpoints,24644
 bpd_cluster,wire_length_um,317056
+bpd_cluster_eco,bench_window_cycles,2175
+bpd_cluster_eco,cell_area_um2,3889.78
+bpd_cluster_eco,core_area_um2,132557
+bpd_cluster_eco,die_area_um2,261705
+bpd_cluster_eco,excepted_endpoints,392
+bpd_cluster_eco,exceptions,14
+bpd_cluster_eco,hold_slack_ns,0.011695
+bpd_cluster_eco,max_delays_ns,10.941
+bpd_cluster_eco,period_ns,0.941
+bpd_cluster_eco,power_mw,552.249
+bpd_cluster_eco,setup_slack_ns,0
+bpd_cluster_eco,synth_cells,15418
+bpd_cluster_eco,timed_endpoints,24644
+bpd_cluster_eco,wire_length_um,317056
 bpd_partition,bench_iteration_cycles,81
 bpd_partition,bench_window_cycles,2109
 bpd_partition,cell_area_um2,7482.35
@@ -27,3 +41,17 @@ bpd_partition,setup_slack_ns,0.043042
 bpd_partition,synth_cells,38289
 bpd_partition,timed_endpoints,37654
 bpd_partition,wire_length_um,322517
+bpd_partition_eco,bench_iteration_cycles,81
+bpd_partition_eco,bench_window_cycles,2109
+bpd_partition_eco,cell_area_um2,7516.12
+bpd_partition_eco,core_area_um2,18812.9
+bpd_partition_eco,die_area_um2,20016.6
+bpd_partition_eco,excepted_endpoints,0
+bpd_partition_eco,exceptions,2
+bpd_partition_eco,hold_slack_ns,0.009988
+bpd_partition_eco,period_ns,0.941
+bpd_partition_eco,power_mw,68.3407
+bpd_partition_eco,setup_slack_ns,0.043042
+bpd_partition_eco,synth_cells,38189
+bpd_partition_eco,timed_endpoints,37790
+bpd_partition_eco,wire_length_um,325261

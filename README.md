@@ -14,30 +14,31 @@ holds the register-ring node and gates each partition's clock.
 `flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
 the partition's is `doc/images/bpd_partition_final.png`.*
 
-**Status: release 1.1, from commit 61d3ae4, is signed off. Release 1.2
-is built and tested, and not yet signed off.** Release 1.2 adds one
-partition register, UNSOLVED at address 22, which counts the windows that
-finish unsolved, so that the control software can watch each decoder's
-failure rate (Foamflower-BPD interface, Partition registers). It is made as
-a functional ECO on release 1.1's routed partition (`eco/`, `eco.mk`), and
-the cluster keeps release 1.1's layout around eight copies of the ECO'd
-partition. One `make signoff` from a fresh clone of commit 2cf3b48, run R7
-(9,790 s at 8 threads, on a machine with no earlier build), rebuilt
-release 1.1 and the ECO to GDS. Release 1.1's two configurations passed
-again with R6's figures, the ECO'd partition passed (29 checks, its frozen
-check and goals included), and every own check of both releases passed
-but the ECO's summed drop, which waits for the cluster's report. The ECO'd
-cluster failed its frozen check, because its configuration named release
-1.1's DEF as its start, and the ECO's DEF equals it byte for byte, which the
-check refuses. Commit 1712020 starts that check from release 1.1's netlist
-and adds an own check that the two DEFs are equal; a clean run of it, R8,
-is recorded in `runs/2026-12-25-release-1-2-eco.rst` as far as it got.
-Release 1.2 is declared only when one clean run gives SIGNOFF PASS for all
-four configurations and the ECO's release bars pass. Release 1.2's hand-off
-set is built in `build/eco/NAME/views/` and was read back on R7's build
-(run V3). The table gives release 1.1's figures from R6 unless its row
-names another run; release 1.2's are in the run record. What is still open
-is under [Open items](#open-items). Release 1.1 is recorded in
+**Status: release 1.1, from commit 61d3ae4, is released. Release 1.2,
+from commit 1712020, is signed off; its release bars had not ended when
+this was written.** Release 1.2 adds one partition register, UNSOLVED at
+address 22, which counts the windows that finish unsolved, so that the
+control software can watch each decoder's failure rate (Foamflower-BPD
+interface, Partition registers). It is made as a functional ECO on release
+1.1's routed partition (`eco/`, `eco.mk`), and the cluster keeps release
+1.1's layout around eight copies of the ECO'd partition. One `make
+signoff` from a fresh clone of commit 1712020, with `build/` linked to an
+empty folder, run R8 (6,945 s at 8 threads), rebuilt release 1.1 and the
+ECO to GDS and gave SIGNOFF PASS for all four configurations: release
+1.1's partition (28 checks) and cluster (29), with release 1.1's figures,
+and the ECO's partition (29) and cluster (30), and all 17 own checks of
+both releases passed. An earlier clean run, R7 of commit 2cf3b48, had
+failed the ECO'd cluster's frozen check on its configuration, which
+1712020 fixes. The sign-off command's release bars on the ECO's
+configurations (run RL4) and release 1.2's hand-off views (run V4) were
+started on R8's build. Release 1.2's hand-off set is
+`build/eco/bpd_partition/views/` and `build/eco/bpd_cluster/views/`
+(`doc/integration.rst`); it was built and read back on R7's build (run
+V3). Commits after 1712020 change only the records, documents and
+pictures, and the generated figures that R8 wrote. The table gives release
+1.1's figures from R6 unless its row names another run; release 1.2's are
+in `runs/2026-12-25-release-1-2-eco.rst`. What is still open is under
+[Open items](#open-items). Release 1.1 is recorded in
 `runs/2026-12-25-release-1-1.rst`, release 1.0 (commit 4771976, runs R5,
 RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
 
@@ -65,8 +66,8 @@ RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
 | control outputs after reset | never unknown | pass at both levels | R6 |
 | mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R6 |
 | the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 96 and passes on the RTL (RB2; on release 1.2's RTL RB3); the partition properties under which mutants 100 and 104 change no output are proved, the one behind 104 with lemmas that make it inductive (MP3; on release 1.2's RTL MP4) | RB2, RB3, MP3, MP4 |
-| UNSOLVED (release 1.2) | counts unsolved windows, read at both levels | the partition bench reads it against the model after every window, across a skip, around a core reset in mid-window and at the edge that writes the result; the cluster bench over the ring in all eight partitions; each check failed on a bad counter | R7 |
-| ECO goals (release 1.2) | partition: at most 600 cells added, 200 removed, none resized or moved, 1,500 nets rerouted, setup and hold within 5 ps of release 1.1's | 413 added, 113 removed, 0 resized, 0 moved, 768 nets rerouted; setup +43.0 ps, hold +10.0 ps | R7 |
+| UNSOLVED (release 1.2) | counts unsolved windows, read at both levels | the partition bench reads it against the model after every window, across a skip, around a core reset in mid-window and at the edge that writes the result; the cluster bench over the ring in all eight partitions; each check failed on a bad counter | R8 |
+| ECO goals (release 1.2) | partition: at most 600 cells added, 200 removed, none resized or moved, 1,500 nets rerouted, setup and hold within 5 ps of release 1.1's | 413 added, 113 removed, 0 resized, 0 moved, 768 nets rerouted; setup +43.0 ps, hold +10.0 ps; cluster: nothing added, removed or resized, DEF unchanged | R8 |
 | a partition out of service | the others' stream goes on | the partition bench's `skip`, `skip_burst` and `fold_burst` tests and the cluster bench's `skip` test pass | R6 |
 | hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 3.9 ps (partition), 3.4 ps (cluster) | V2 |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS (28 checks); cluster: PASS (29 checks); the record written, not compared | R6 |
@@ -143,10 +144,8 @@ removes the stalled stream of a partition with decoding off. What stays
 open is known and listed, with its reasons, in `doc/known_issues.rst`; the
 main items are:
 
-- Release 1.2 is not signed off until one clean `make signoff` gives
-  SIGNOFF PASS for all four configurations with every own check passing,
-  and the ECO's release bars pass (see Status). In R7 the ECO'd cluster
-  failed its frozen check on a configuration fault, since fixed.
+- Release 1.2's release bars (RL4) and views on the signed-off build (V4)
+  had not ended when this was written.
 - The ECO'd cluster's frozen check starts from release 1.1's netlist,
   because the sign-off command refuses a start equal to the final layout
   and the ECO leaves the cluster's DEF byte for byte as it was. The own
