@@ -377,9 +377,23 @@ summed drop, which R7 had not run, passed::
 ``--record`` wrote the four configurations' figures to
 ``runs/signoff.csv``, where release 1.1's rows are unchanged, and the
 power step wrote ``signoff/bpd_cluster_eco.power.toml`` (68.341 mW), both
-committed from R8's clone. After R8, ``make release
-RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco"`` (run RL4) and ``make
-views views-check views-check-eco`` (run V4) started on its build.
+committed from R8's clone.
+
+Release bars (run RL4) and views (run V4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco"
+SIGNOFF_JOBS=10`` ran on R8's build from 19:29 UTC (3,616 s). The record
+check was judged against the figures that R8 had written, and both
+configurations passed, each planted fault of the own checks turning its
+check from pass to fail (4 at the partition, 8 at the cluster, among them
+the moved partition that ``eco-cluster-layout`` must catch)::
+
+    release: bpd_partition_eco SIGNOFF PASS bpd_partition_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    release: bpd_cluster_eco SIGNOFF PASS bpd_cluster_eco: 32 passed; not applicable: antenna, rebuilt
+
+Then ``make views views-check views-check-eco`` on the same build wrote
+both releases' hand-off sets and read every view back (99 s; 28 sessions passed, release 1.1's 14 and release 1.2's 14, every model within 3.9 ps of its layout at every port).
 
 CI
 --
@@ -394,8 +408,6 @@ partition in the same run.
 What was not run or not met
 ---------------------------
 
-- The ECO's release bars (RL4) and views (V4) on R8's build had not ended
-  when this record was written.
 - UNSOLVED's wrap from 0xFFFFFFFF to 0 is not tested, since it needs about
   4 billion windows or a look inside the design.
 - The cluster bench does not read UNSOLVED right after a core reset. A

@@ -531,3 +531,25 @@ SIGNOFF_FLAGS=--record``), and it is not edited by hand.
      - 0 (router and sign-off drc)
      - ECO: 413 cells added, 113 removed, 768 nets rerouted; drop summed 1.76% / 1.80%
      - ``2026-12-25-release-1-2-eco.rst``
+   * - RL4
+     - 1712020
+     - both ECO configurations
+     - release bars on R8's build: bpd_partition_eco PASS (31 checks, 4 faults caught), bpd_cluster_eco PASS (32 checks, 8 faults caught), record judged 16 of 16 at each level
+     - +43.0 / 0.0 (latch)
+     - 0
+     - +10.0 / +11.7
+     - 0
+     - 0 (sign-off drc)
+     - figures equal to R8's
+     - ``2026-12-25-release-1-2-eco.rst``
+   * - V4
+     - 1712020
+     - both
+     - both releases' views written and read back on R8's build: 28 sessions PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model within 3.9 ps of the layout at every port
+     - ``2026-12-25-release-1-2-eco.rst``

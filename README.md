@@ -14,33 +14,33 @@ holds the register-ring node and gates each partition's clock.
 `flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
 the partition's is `doc/images/bpd_partition_final.png`.*
 
-**Status: release 1.1, from commit 61d3ae4, is released. Release 1.2,
-from commit 1712020, is signed off; its release bars had not ended when
-this was written.** Release 1.2 adds one partition register, UNSOLVED at
-address 22, which counts the windows that finish unsolved, so that the
-control software can watch each decoder's failure rate (Foamflower-BPD
-interface, Partition registers). It is made as a functional ECO on release
-1.1's routed partition (`eco/`, `eco.mk`), and the cluster keeps release
-1.1's layout around eight copies of the ECO'd partition. One `make
-signoff` from a fresh clone of commit 1712020, with `build/` linked to an
-empty folder, run R8 (6,945 s at 8 threads), rebuilt release 1.1 and the
-ECO to GDS and gave SIGNOFF PASS for all four configurations: release
-1.1's partition (28 checks) and cluster (29), with release 1.1's figures,
-and the ECO's partition (29) and cluster (30), and all 17 own checks of
-both releases passed. An earlier clean run, R7 of commit 2cf3b48, had
-failed the ECO'd cluster's frozen check on its configuration, which
-1712020 fixes. The sign-off command's release bars on the ECO's
-configurations (run RL4) and release 1.2's hand-off views (run V4) were
-started on R8's build. Release 1.2's hand-off set is
-`build/eco/bpd_partition/views/` and `build/eco/bpd_cluster/views/`
-(`doc/integration.rst`); it was built and read back on R7's build (run
-V3). Commits after 1712020 change only the records, documents and
-pictures, and the generated figures that R8 wrote. The table gives release
-1.1's figures from R6 unless its row names another run; release 1.2's are
-in `runs/2026-12-25-release-1-2-eco.rst`. What is still open is under
-[Open items](#open-items). Release 1.1 is recorded in
-`runs/2026-12-25-release-1-1.rst`, release 1.0 (commit 4771976, runs R5,
-RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
+**Status: release 1.2, from commit 1712020.** Release 1.2 adds one
+partition register, UNSOLVED at address 22, which counts the windows that
+finish unsolved, so that the control software can watch each decoder's
+failure rate (Foamflower-BPD interface, Partition registers). It is made as
+a functional ECO on release 1.1's routed partition (`eco/`, `eco.mk`), and
+the cluster keeps release 1.1's layout around eight copies of the ECO'd
+partition. One `make signoff` from a fresh clone of commit 1712020, with
+`build/` linked to an empty folder, run R8 (6,945 s at 8 threads), rebuilt
+release 1.1 and the ECO to GDS and gave SIGNOFF PASS for all four
+configurations: release 1.1's partition (28 checks) and cluster (29), with
+release 1.1's figures, and the ECO's partition (29) and cluster (30), and
+all 17 own checks of both releases passed. The sign-off command's release
+bars on the ECO's configurations, run RL4 on R8's build, passed
+(partition 31 checks, cluster 32), each planted fault of the own checks
+turning its check from pass to fail (4 and 8 faults). `make views` then
+built the hand-off sets on the same build and each view was read back
+(run V4). Release 1.2's hand-off set is `build/eco/bpd_partition/views/`
+and `build/eco/bpd_cluster/views/` (`doc/integration.rst`). An earlier
+clean run, R7 of commit 2cf3b48, had failed the ECO'd cluster's frozen
+check on its configuration, which 1712020 fixes. Commits after 1712020
+change only the records, documents and pictures, and the generated
+figures that R8 wrote. The table gives release 1.1's figures from R6
+unless its row names another run; release 1.2's are in
+`runs/2026-12-25-release-1-2-eco.rst`. What is still open is under
+[Open items](#open-items). Release 1.1 (commit 61d3ae4, runs R6, RL2 and
+V2) is recorded in `runs/2026-12-25-release-1-1.rst`, release 1.0 (commit
+4771976, runs R5, RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,6 +70,8 @@ RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
 | ECO goals (release 1.2) | partition: at most 600 cells added, 200 removed, none resized or moved, 1,500 nets rerouted, setup and hold within 5 ps of release 1.1's | 413 added, 113 removed, 0 resized, 0 moved, 768 nets rerouted; setup +43.0 ps, hold +10.0 ps; cluster: nothing added, removed or resized, DEF unchanged | R8 |
 | a partition out of service | the others' stream goes on | the partition bench's `skip`, `skip_burst` and `fold_burst` tests and the cluster bench's `skip` test pass | R6 |
 | hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 3.9 ps (partition), 3.4 ps (cluster) | V2 |
+| sign-off, release 1.2 | SIGNOFF PASS for every configuration | bpd_partition 28, bpd_cluster 29, bpd_partition_eco 29, bpd_cluster_eco 30 checks; all 17 own checks pass | R8 |
+| release bars, release 1.2 | SIGNOFF PASS with `--release` for the ECO's configurations | partition: PASS (31 checks, 4 of 4 faults caught); cluster: PASS (32 checks, 8 of 8) | RL4 |
 | sign-off | SIGNOFF PASS at both levels | partition: PASS (28 checks); cluster: PASS (29 checks); the record written, not compared | R6 |
 | release bars | SIGNOFF PASS with `--release` at both levels | partition: PASS (30 checks, 5 of 5 faults caught); cluster: PASS (31 checks, 8 of 8) | RL2 |
 
@@ -138,14 +140,14 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.1 closes the sign-off of both levels
-(run R6), the release bars (run RL2) and the hand-off views (run V2), and
-removes the stalled stream of a partition with decoding off. What stays
+`signoff/pending` is empty. Release 1.2 closes the sign-off of all four
+configurations (run R8), the ECO's release bars (run RL4) and the hand-off
+views (run V4), and answers mutant 104. What stays
 open is known and listed, with its reasons, in `doc/known_issues.rst`; the
 main items are:
 
-- Release 1.2's release bars (RL4) and views on the signed-off build (V4)
-  had not ended when this was written.
+- CI passed 13 of 13 steps in 1,539 s beside a clean sign-off run, over
+  the aim of about 20 minutes; it was not timed on an idle machine.
 - The ECO'd cluster's frozen check starts from release 1.1's netlist,
   because the sign-off command refuses a start equal to the final layout
   and the ECO leaves the cluster's DEF byte for byte as it was. The own
