@@ -40,6 +40,7 @@ bench:
 include flow.mk
 include views.mk
 include eco.mk
+include spares.mk
 
 # Function checks of one level, as CI runs them
 function: $(foreach level,$(LEVELS),function-$(level))
@@ -145,24 +146,30 @@ mutant-proofs:
 	$(PYTHON) scripts/mutant_proofs.py --out $(BUILD)/mutant_proofs --jobs $(MUTANT_PROOF_JOBS)
 
 # Whole sign-off
-# Rebuilds both levels to GDS with their views and pictures, and the ECO of
-# release 1.2 on them, runs the sign-off command on each configuration and
-# then the own checks of both releases. It fails unless every configuration
-# gives SIGNOFF PASS and every own check passes; an open item counts as a miss.
-# Steps overlap where their inputs allow: the cluster's flow starts from the
-# placed partition's abstract, the partition's sign-off runs beside the
-# cluster's routing, and the own checks run beside the cluster's sign-off.
-# Only one sign-off run is active at a time. Each step keeps its log and
-# result in build/signoff_steps.
-SIGNOFF_JOBS ?= 4
+# Rebuilds both levels to GDS with their views and pictures, release 1.2's
+# ECO on them and release 1.3's spares on that, runs the sign-off command on
+# each configuration and then the own checks of every release. It fails
+# unless every configuration gives SIGNOFF PASS and every own check passes;
+# an open item counts as a miss. Steps overlap where their inputs allow: the
+# cluster's flow starts from the placed partition's abstract, and the
+# releases' sign-off runs go side by side, each cluster after its own
+# partition, whose power it takes. SIGNOFF_PARALLEL runs share the machine at
+# SIGNOFF_JOBS cores each. RELEASE_1_1=0 leaves release 1.1's configurations
+# and own checks out. Each step keeps its log and result in
+# build/signoff_steps.
+SIGNOFF_JOBS ?= 5
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_FLAGS ?=
+RELEASE_1_1 ?= 1
 SIGNOFF_STEPS_DIR := build/signoff_steps
 OWN_CHECKS := gatesim flat-timing layout-targets grid-vias power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
-SIGNOFF_CONFIGS := $(LEVELS) $(ECO_LEVELS)
-SIGNOFF_STEPS := $(addprefix signoff-,$(SIGNOFF_CONFIGS)) $(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS)
+ALL_SIGNOFF_CONFIGS := $(LEVELS) $(ECO_LEVELS) $(SPR_LEVELS)
+SIGNOFF_CONFIGS := $(if $(filter 1,$(RELEASE_1_1)),$(LEVELS)) $(ECO_LEVELS) $(SPR_LEVELS)
+SIGNOFF_STEPS := $(foreach config,$(filter %partition %partition_eco %partition_spares,$(SIGNOFF_CONFIGS)),signoff-$(config)) \
+	$(foreach config,$(filter %cluster %cluster_eco %cluster_spares,$(SIGNOFF_CONFIGS)),signoff-$(config)) \
+	eco-power-config spares-power-config $(if $(filter 1,$(RELEASE_1_1)),$(OWN_CHECKS)) $(ECO_OWN_CHECKS) $(SPR_OWN_CHECKS)
 
-.PHONY: $(addprefix step-,$(SIGNOFF_STEPS)) signoff-layouts
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS) $(addprefix signoff-,$(ALL_SIGNOFF_CONFIGS))) signoff-layouts
 
 signoff:
 	rm -rf $(SIGNOFF_STEPS_DIR)
@@ -172,35 +179,46 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  result="not run"; seconds=-; \
 	  [ -f $(SIGNOFF_STEPS_DIR)/$$step.result ] && read result seconds < $(SIGNOFF_STEPS_DIR)/$$step.result; \
-	  printf "signoff: %-28s %-8s %6s s\n" $$step "$$result" $$seconds; \
+	  printf "signoff: %-34s %-8s %6s s\n" $$step "$$result" $$seconds; \
 	  [ "$$result" = pass ] || failed=$$((failed + 1)); \
 	done; \
 	grep -h '^SIGNOFF ' $(SIGNOFF_STEPS_DIR)/signoff-*.log | sed 's/^/signoff: /'; \
-	[ $$failed -eq 0 ] && echo "signoff: both levels pass and every own check passes" || \
+	[ $(RELEASE_1_1) = 1 ] || echo "signoff: release 1.1's configurations and own checks left out (RELEASE_1_1=0)"; \
+	[ $$failed -eq 0 ] && echo "signoff: every configuration passes and every own check passes" || \
 	  { echo "signoff: $$failed steps failed"; exit 1; }
 
 # Layouts and pictures that the steps read
 signoff-layouts-bpd_partition: final-bpd_partition views-bpd_partition $(PART)/final/bpd_partition.png
 signoff-layouts-bpd_cluster: final-bpd_cluster $(TOP)/final/bpd_cluster.png
+signoff-layouts-bpd_partition_eco: eco-partition eco-views $(ECO_PART)/final/bpd_partition.png
 signoff-layouts-eco: eco-layouts
-.PHONY: signoff-layouts-bpd_partition signoff-layouts-bpd_cluster signoff-layouts-eco
+signoff-layouts-bpd_partition_spares: spares-partition spares-views $(SPR_PART)/final/bpd_partition.png
+signoff-layouts-spares: spares-layouts
+.PHONY: signoff-layouts-bpd_partition signoff-layouts-bpd_cluster signoff-layouts-bpd_partition_eco signoff-layouts-eco
+.PHONY: signoff-layouts-bpd_partition_spares signoff-layouts-spares
 
 # Step order
+# Each cluster follows its own partition, whose power the ECO's and the
+# spares' clusters take from the partition's run.
 step-signoff-bpd_partition: signoff-layouts-bpd_partition
 step-signoff-bpd_cluster: step-signoff-bpd_partition signoff-layouts-bpd_cluster
 $(addprefix step-,$(filter-out ir-sum,$(OWN_CHECKS))): signoff-layouts-bpd_partition signoff-layouts-bpd_cluster
 step-ir-sum: step-signoff-bpd_partition step-signoff-bpd_cluster
 
-# The ECO's sign-off follows release 1.1's, and the cluster's takes the ECO'd
-# partition's power from the partition's run
-step-signoff-bpd_partition_eco: step-signoff-bpd_cluster signoff-layouts-eco
+step-signoff-bpd_partition_eco: signoff-layouts-bpd_partition_eco
 step-eco-power-config: step-signoff-bpd_partition_eco
 step-signoff-bpd_cluster_eco: step-eco-power-config signoff-layouts-eco
 $(addprefix step-,$(filter-out eco-ir-sum,$(ECO_OWN_CHECKS))): signoff-layouts-eco
 step-eco-ir-sum: step-signoff-bpd_partition_eco step-signoff-bpd_cluster_eco
 
+step-signoff-bpd_partition_spares: signoff-layouts-bpd_partition_spares
+step-spares-power-config: step-signoff-bpd_partition_spares
+step-signoff-bpd_cluster_spares: step-spares-power-config signoff-layouts-spares
+$(addprefix step-,$(filter-out spares-ir-sum,$(SPR_OWN_CHECKS))): signoff-layouts-spares
+step-spares-ir-sum: step-signoff-bpd_partition_spares step-signoff-bpd_cluster_spares
+
 # A level's sign-off passes only with the verdict SIGNOFF PASS
-$(addprefix step-signoff-,$(SIGNOFF_CONFIGS)): step-signoff-%:
+$(addprefix step-signoff-,$(ALL_SIGNOFF_CONFIGS)): step-signoff-%:
 	@start=$$(date +%s); echo "signoff: $* started"; \
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_STEPS_DIR)/signoff-$*.log 2>&1; \
 	if grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_DIR)/signoff-$*.log; then result=pass; else result=FAIL; fi; \
@@ -208,7 +226,7 @@ $(addprefix step-signoff-,$(SIGNOFF_CONFIGS)): step-signoff-%:
 	echo "signoff: $* $$result in $$seconds s"; tail -n 3 $(SIGNOFF_STEPS_DIR)/signoff-$*.log | sed 's/^/    /'; \
 	[ $$result = pass ]
 
-$(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS)): step-%:
+$(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS) spares-power-config $(SPR_OWN_CHECKS)): step-%:
 	@start=$$(date +%s); echo "signoff: own check $* started"; \
 	if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
 	seconds=$$(($$(date +%s) - start)); echo "$$result $$seconds" > $(SIGNOFF_STEPS_DIR)/$*.result; \
@@ -218,17 +236,25 @@ $(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS)): step-%:
 # Release
 # The sign-off command's release bars on each configuration, after a whole
 # sign-off: the planted faults of the own checks reuse the dumps and the kept
-# drop reports that it leaves in build/.
+# drop reports that it leaves in build/. RELEASE_PARALLEL configurations run
+# side by side.
 RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
-.PHONY: release
+RELEASE_PARALLEL ?= 2
+.PHONY: release $(addprefix release-,$(ALL_SIGNOFF_CONFIGS))
 release:
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@$(MAKE) --no-print-directory -k -j $(RELEASE_PARALLEL) $(addprefix release-,$(RELEASE_CONFIGS)) || true
 	@status=0; \
 	for level in $(RELEASE_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_STEPS_DIR)/release-$$level.log 2>&1; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_STEPS_DIR)/release-$$level.log || status=1; \
 	  echo "release: $$level $$(tail -n 1 $(SIGNOFF_STEPS_DIR)/release-$$level.log)"; \
 	done; \
 	exit $$status
+
+$(addprefix release-,$(ALL_SIGNOFF_CONFIGS)): release-%:
+	@start=$$(date +%s); echo "release: $* started"; \
+	$(SIGNOFF) run signoff/$*.toml --release -j $(SIGNOFF_JOBS) > $(SIGNOFF_STEPS_DIR)/release-$*.log 2>&1; \
+	echo "release: $* ended after $$(($$(date +%s) - start)) s"
 
 # Continuous integration
 # Each step runs in a make of its own with its log in build/ci. Steps that

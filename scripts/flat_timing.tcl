@@ -244,10 +244,26 @@ set unclocked 0
 if {[string trim $report] ne "" && ![regexp {There (?:are|is) ([0-9]+) unclocked} $report -> unclocked]} {
     lappend failures "unparsed clock check: [string trim $report]"
 }
+
+# Leave out the spare flops, whose clock their group's tie cell holds low
+set spares 0
+foreach pin [get_pins -hierarchical -quiet spare_g*_dff_*/CLK] {
+    set name [get_full_name $pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ![string match *spare_g*_tie [get_full_name $net]]} {
+        lappend failures "spare flop clock $name is not on its group's tie net"
+    } elseif {[llength [get_property $pin clocks]]} {
+        lappend failures "spare flop clock $name has a clock"
+    } else {
+        incr spares
+    }
+}
+if {$spares} { puts "flat: $spares spare flops, their clocks tied low, left out of the clock check" }
+set unclocked [expr {$unclocked - $spares}]
 if {$unclocked} { lappend failures "$unclocked register clock pins without a clock" }
 
 # Judge every path, ports included
-lappend figures unannotated_drivers 0 partly_annotated_drivers 0 unclocked_registers $unclocked
+lappend figures unannotated_drivers 0 partly_annotated_drivers 0 unclocked_registers $unclocked spare_flops $spares
 foreach {side name} {max setup min hold} {
     set wns [sta::worst_slack -$side]
     set tns [sta::total_negative_slack -$side]

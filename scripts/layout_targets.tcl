@@ -35,7 +35,7 @@ proc stop {message} {
 if {$level ni {bpd_partition bpd_cluster}} { stop "unknown level $level" }
 if {$corner ni {SS FF}} { stop "corner $corner is neither SS nor FF" }
 foreach section $sections {
-    if {$section ni {utilization channels slvt clocks}} { stop "unknown section $section" }
+    if {$section ni {utilization channels slvt clocks spares}} { stop "unknown section $section" }
 }
 set view_lib ""
 if {$level eq "bpd_cluster" && "clocks" in $sections} {
@@ -319,6 +319,132 @@ if {"clocks" in $sections} {
         verdict level_skew_$corner [format "worst %.1f ps%s" $worst \
             [expr {[llength $faults] ? " ([join $faults {, }] over)" : ""}]] [format "%.0f ps" $limit] \
             [expr {[llength $faults] == 0}]
+    }
+}
+
+if {"spares" in $sections} {
+
+    # Sort the spare cells into their groups
+    # Every spare and tie cell is named PREFIX_gGROUP_KIND_INDEX. The count,
+    # the mix and the spread are the specification's, from its floorplan
+    # section.
+    set expected [input TARGETS_SPARE_GROUPS]
+    set radius [expr {$level eq "bpd_partition" ? 25.0 : 60.0}]
+    set flop_master SDFHx1_ASAP7_75t_R
+    set kinds_needed {dff tielo nand2 nor2 inv buf xor2}
+    set groups [dict create]
+    set spares {}
+    foreach inst $cells {
+        if {![regexp {^spare_g([0-9]+)_([a-z0-9]+)_([0-9]+)$} [$inst getName] -> group kind index]} continue
+        dict lappend groups $group [list $kind $inst]
+        lappend spares $inst
+    }
+    set others [lmap inst $cells { expr {[lsearch -exact $spares $inst] < 0 ? $inst : [continue]} }]
+    set share [expr {100.0 * [llength $spares] / [llength $cells]}]
+    puts [format "targets: %d spare cells in %d groups, %d other cells" [llength $spares] [dict size $groups] \
+        [llength $others]]
+    verdict spare_groups "[dict size $groups] groups" "$expected groups" [expr {[dict size $groups] == $expected}]
+    verdict spare_share [format "%.2f%% (%d of %d placed cells)" $share [llength $spares] [llength $cells]] \
+        "1% +- 0.2 points" [expr {abs($share - 1.0) <= 0.2}]
+
+    # Check each group's mix, ties, open outputs and box
+    set faults {}
+    set flops {}
+    set widest 0.0
+    dict for {group members} $groups {
+        set kinds [lsort -unique [lmap member $members { lindex $member 0 }]]
+        foreach kind $kinds_needed {
+            if {$kind ni $kinds} { lappend faults "g$group has no $kind" }
+        }
+        if {"aoi22" ni $kinds && "oai21" ni $kinds} { lappend faults "g$group has no AOI or OAI" }
+        set ties [lmap member $members { expr {[lindex $member 0] eq "tielo" ? [lindex $member 1] : [continue]} }]
+        set xs {}
+        set ys {}
+        foreach member $members {
+            lassign $member kind inst
+            set box [$inst getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+            if {$kind eq "dff"} {
+                if {[[$inst getMaster] getName] ne $flop_master} { lappend faults "[$inst getName] is not $flop_master" }
+                lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] g$group]
+            }
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+                set net [$iterm getNet]
+                set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                if {[$iterm isOutputSignal]} {
+                    if {$kind eq "tielo"} continue
+                    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        lappend faults "$pin drives [$net getName]"
+                    }
+                } elseif {$net eq "NULL"} {
+                    lappend faults "$pin is open"
+                } else {
+                    set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
+                    if {[llength $drivers] != 1 || [lindex $drivers 0] ni $ties} {
+                        lappend faults "$pin is not held by a tie cell of g$group"
+                    }
+                }
+            }
+        }
+        set side [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
+        set widest [expr {max($widest, $side)}]
+    }
+    verdict spare_mix "[llength $faults] faults[expr {[llength $faults] ? " ([join [lrange $faults 0 4] {, }])" : ""}]" \
+        "every group complete, inputs tied, outputs open" [expr {[llength $faults] == 0}]
+    verdict spare_box [format "largest group %.2f um across" $widest] "10 um" [expr {$widest <= 10.0}]
+
+    # Measure each register's distance to the nearest spare flop
+    if {![llength $flops]} { stop "no spare flops" }
+    set worst 0.0
+    set farthest ""
+    set count 0
+    foreach inst $others {
+        if {![string match {SDFH*} [[$inst getMaster] getName]] && ![string match {DFF*} [[$inst getMaster] getName]]} continue
+        incr count
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        set nearest ""
+        foreach flop $flops {
+            lassign $flop fx fy
+            set distance [expr {hypot($x - $fx, $y - $fy)}]
+            if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set farthest [$inst getName]
+        }
+    }
+    if {!$count} { stop "no registers" }
+    verdict spare_spread [format "farthest of %d registers %.1f um from a spare flop (%s)" $count $worst $farthest] \
+        [format "%.0f um" $radius] [expr {$worst <= $radius}]
+
+    # Keep the top's groups in the rows of its own logic
+    if {$level eq "bpd_cluster"} {
+        set reach [expr {10.0 * $units}]
+        set rows [dict create]
+        foreach inst $others {
+            dict lappend rows [lindex [$inst getLocation] 1] [lindex [$inst getLocation] 0]
+        }
+        set strays {}
+        dict for {group members} $groups {
+            foreach member $members {
+                lassign [[lindex $member 1] getLocation] x y
+                set near 0
+                if {[dict exists $rows $y]} {
+                    foreach other [dict get $rows $y] {
+                        if {abs($other - $x) <= $reach} { set near 1; break }
+                    }
+                }
+                if {!$near} { lappend strays [[lindex $member 1] getName] }
+            }
+        }
+        verdict spare_rows "[llength $strays] spare cells without own logic within 10 um in their row" \
+            "none" [expr {[llength $strays] == 0}]
     }
 }
 
