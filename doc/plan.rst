@@ -501,6 +501,77 @@ synchronizers. Partitions u_part0 to u_part4 take the south row east of the
 hub, u_part5 to u_part7 the north row from west to east. Syndrome pins sit
 on the notch's south-facing inner edge and the rest on the west edge.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 both levels carry spare groups, so that a later fix can be
+made by a change of the metal layers alone. A group is a few cells placed
+together. The mix follows from the fixes that are most likely after
+hand-off:
+
+- A counter bit needs an XOR for its sum, a NAND and an inverter for its
+  carry, and a flop.
+- A compare of two values needs an XOR for each bit and NAND or NOR gates to
+  join the bits.
+- A status bit needs a flop and a set and clear term, which an AOI or OAI
+  gives in one cell, and an AOI22 with an inverter makes a 2:1 mux.
+- A control flag needs a flop and a NAND or NOR to gate it.
+- A net that must reach a register far away needs a strong buffer.
+
+Each group therefore holds eleven cells, all of them RVT, since a metal-only
+change can't change a cell's threshold voltage and RVT leaks least of the
+three flavours:
+
+============================  =====  =====================================
+cell                          count  use
+============================  =====  =====================================
+``SDFHx1_ASAP7_75t_R``        1      the design's own scan flop, so that a
+                                     spare flop in use can join a scan
+                                     chain by metal
+``NAND2xp5_ASAP7_75t_R``      2      carries, gating, joined compares
+``NOR2xp33_ASAP7_75t_R``      2      gating, joined compares
+``INVx1_ASAP7_75t_R``         1      inversion, a mux with the AOI22
+``AOI22xp5_ASAP7_75t_R``      1      set and clear, a mux
+``OAI21xp5_ASAP7_75t_R``      1      set and clear
+``XOR2xp5_ASAP7_75t_R``       1      sums and compares
+``BUFx6f_ASAP7_75t_R``        1      a long net
+``TIELOx1_ASAP7_75t_R``       1      holds every input of the group
+============================  =====  =====================================
+
+A group takes 4.16 um of row. Every input of a spare, the flop's clock,
+scan enable and scan input included, is held low by the group's tie cell on
+one net, ``spare_gN_tie``. No spare output is connected, and no spare flop is
+in a scan chain or on the clock tree. A fix that uses a spare moves the pins
+that it needs from the tie net to the fix's nets, in metal only. Every
+spare and tie cell is named ``spare_gN_KIND_I`` (for example
+``spare_g17_nand2_0``, and ``spare_g17_tielo_0`` for the tie cell), so a
+script finds the groups, their kinds and places by name.
+
+The count is about 1% of a level's placed cells, filler and taps left out.
+Release 1.2's partition has 48,020 such cells, so 480 spares are wanted,
+and 44 groups give 484 (1.01%). The top's own logic has 24,568 cells, so
+245 are wanted, and 22 groups give 242 (0.99%).
+
+Every register of the partition must lie within 25 um of a group's flop.
+With 44 groups in the 20,017 um2 partition, there is one group for each
+455 um2, about 21 um apart on a square grid, so no point is more than about
+15 um from a group. The groups are placed at the centres of 44 clusters of
+the partition's 8,738 registers, which keeps them among the registers and
+off the macros. Every register of the top's own logic (the hub,
+distributor, merger, ring node and spine stages) must lie within 60 um of a
+group's flop, and the top's groups go only into rows in which that logic
+already stands, within 5 um of one of its cells. The top's 5,337 registers
+lie in the hub and along the channels, and 22 groups placed at the centres
+of as many register clusters leave the farthest register about 26 um from a
+group. A fix that needs two groups finds a second one within about 40 um
+in the partition.
+
+The groups are placed in the free sites of release 1.2's routed rows, where
+filler stood. Each cell goes to the free site nearest its group's centre,
+within a box of at most 6 um on each side of it (the largest group is
+about 3 um across). Filler is removed only under the new cells and placed
+again around them after routing. No released cell moves or changes.
+
 Sizes
 -----
 
@@ -613,3 +684,26 @@ chain, and the changed nets are routed incrementally. The floorplan, pins,
 macros, grid and the existing cells' places stay. The partition's pins and
 outline don't change, so the cluster keeps its own layout and is signed off
 again with eight copies of the changed partition.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with spare groups at both levels (Spare cells,
+under Floorplan), as the base on which a later fix can be made in the metal
+layers alone. Its RTL and benches are release 1.2's. The groups are added
+by a scripted stage on release 1.2's final database of each level, which
+removes filler only where a group goes, places the groups, routes their tie
+nets incrementally, fills again and writes the DEF, netlist, parasitics and
+GDS. Release 1.1's and release 1.2's RTL, scripts, patch and sign-off
+configurations stay as they are, and the build still makes both exactly.
+The cluster takes eight copies of the spared partition, whose pins and
+outline are release 1.2's, and adds its own groups.
+
+Each level has a sign-off configuration of its own, ``bpd_partition_spares``
+and ``bpd_cluster_spares``, with the level's limits, a frozen table whose
+start is release 1.2's final DEF and which lets only the spares and their
+tie nets differ, and goals on the spare cells added (484 and 242), on cells
+removed, resized and moved (none), on the nets rerouted (at most 200 at
+each level, the new tie nets and the neighbours that the router moves aside)
+and on setup and hold slack (no worse than release 1.2's by more than 2 ps
+at either level).
