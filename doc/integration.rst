@@ -165,7 +165,9 @@ The cluster's registers have synchronous resets or none, so both clocks
 must run for the whole low time. The Foamflower-BPD interface (section
 Resets) gives the effect of each reset and sets no order between them.
 Either order of release works, since ring accesses to a core target are
-refused with status 0x03 until the core is out of reset. The reset
+refused with status 0x03 until the ring node sees the end of the core
+reset, two ``ring_clk`` edges after ``core_rst_n`` rises, by which time every
+partition is out of reset with its status registers cleared. The reset
 simulation holds both from time zero and releases ``ring_rst_n`` at 30 ns
 and ``core_rst_n`` at 37.528 ns. While the core is in reset,
 ``s_axis_syn_tready`` and ``m_axis_cor_tvalid`` are low, and while the

@@ -307,6 +307,10 @@ Where requests meet
   the value before the write. A write to CONTROL in the cycle that decides
   a ready window likewise acts on the next window: the decision takes the
   bit's value before the write.
+- A write to UNSOLVED at the edge at which it counts an unsolved window: the
+  count advances and the write is ignored. Where the window's result is
+  written at edge k, this is a write whose strobe is captured at edge k-1.
+  A write captured at edge k is ignored as well and leaves the new count.
 - Two ring accesses overlap only by refusal: the second gets status 0x02.
 - The candidate store's port: the result read at a window's end has
   priority over nothing else in that cycle, since no decision is written
@@ -324,7 +328,7 @@ reset             effect
                   the core side of the ring handshake. Packets in flight are lost;
                   the merger then sends its abort beat; the distributor drops to the
                   first ``tlast``. Ring accesses to core targets get status 0x03
-                  until the core is out of reset.
+                  until the ring node sees the end of the reset.
 ``ring_rst_n``    clears the ring node and the ring side of the handshake, and, through
                   its synchronized copy, the core side's handshake flops. A ring
                   access in flight is dropped; the core registers keep their values.
@@ -336,3 +340,13 @@ periods plus eight ``core_clk`` cycles; ``ring_rst_n`` for at least three
 ``ring_clk`` periods. While the core is in reset, ``s_axis_syn_tready`` and
 ``m_axis_cor_tvalid`` are low. While the ring is in reset,
 ``ring_out_valid`` is low.
+
+The ring node sees the end of a core reset through its own synchronizer,
+only after the second ``ring_clk`` edge that follows the rise of
+``core_rst_n``, whereas every partition is out of reset after the eighth
+``core_clk`` edge. An access whose status byte the node takes at the first
+or second ``ring_clk`` edge after the rise is refused with 0x03, and one
+whose status byte comes at the third edge or later is accepted. An
+accepted access thus always finds the partitions out of reset with their
+status registers cleared, so a read of UNSOLVED or WINDOWS issued right
+after a core reset returns 0, never the count from before the reset.

@@ -33,12 +33,16 @@ Design
 Verification
 ------------
 
-- UNSOLVED (release 1.2): its wrap from 0xFFFFFFFF to 0 is not tested; the
-  cluster bench does not read it right after a core reset, so a count that
-  survives reset is caught there only at the end of the next case; a ring
-  write to address 22 in the cycle of a count is not tested; and the reads
-  at the edge that writes the result and the edge before rest on the two
-  unsolved windows of ``part_strengths_x``.
+- UNSOLVED (release 1.2): its wrap from 0xFFFFFFFF to 0 is not tested, and
+  the reads at the edge that writes the result and the edge before rest on
+  the two unsolved windows of ``part_strengths_x``. The write at the
+  counting edge (partition bench, ``fold_burst``) takes that edge from the
+  interface's rule that UNSOLVED counts at the fold, seen at the first
+  ``cor_valid``, since the bench can't see inside the partition. The read
+  right after a core reset (cluster bench, ``resets``) is run at one phase
+  of ``ring_clk`` against ``core_clk`` only, and that every partition is out
+  of reset after the eighth ``core_clk`` edge is read from the RTL, not
+  checked by a bench.
 - Release 1.2's cluster configuration starts its frozen check from release
   1.1's final netlist, since the sign-off command refuses a start equal to
   the final layout, and the ECO leaves the cluster's DEF as it was. Places,

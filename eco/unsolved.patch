@@ -43,7 +43,7 @@ index 1601805..dd25be2 100644
          endcase
      end
 diff --git a/tb/bpd_cluster_tb.sv b/tb/bpd_cluster_tb.sv
-index 99a99c5..8f0931c 100644
+index 99a99c5..8bc9685 100644
 --- a/tb/bpd_cluster_tb.sv
 +++ b/tb/bpd_cluster_tb.sv
 @@ -32,6 +32,7 @@ module bpd_cluster_tb;
@@ -170,8 +170,112 @@ index 99a99c5..8f0931c 100644
      expect_ring(target[3:0], 8'd0, 32'h4250_4450, "partition ID after a write");
      expect_ring(target[3:0], 8'd40, 32'd0, "unlisted partition address after a write");
      for (int p = 0; p < PARTS; p++)
+@@ -1062,6 +1115,95 @@ module bpd_cluster_tb;
+     expect_ring(CLUSTER, CL_ID, 32'h4250_4401, "after the reset");
+   endtask
+ 
++  // release the core reset in the ring cycle after the given ring edge
++  longint release_edge = 0;
++
++  task automatic release_after_ring_edge(input longint edge_number);
++    wait (rcycle >= edge_number);
++    tick();
++    release_core_reset(1'b1);
++    release_edge = rcycle;
++  endtask
++
++  // The node sees the end of a core reset through its own synchronizer, so an access whose status byte it
++  // takes at one of the first two ring edges after core_rst_n rises is refused with 03 and one from the
++  // third edge on is accepted. Start reads of UNSOLVED in the reset, back to back, so that one status byte
++  // falls on the third edge, or on the second where early is set, and read on until one is accepted.
++  task automatic read_across_release(input int p, input logic [31:0] counted, input bit early);
++    logic [7:0] status;
++    logic [31:0] value;
++    logic [7:0] statuses [$];
++    longint edges [$];
++    longint release_at;
++    bit raw, probed = 1'b0;
++    string got = "";
++    tick();
++    assert_core_reset();
++    #(RING_RESET_MIN + 8.0 * period_ns);
++    ring_tick();
++
++    // release so that the second frame's status byte, at edge rcycle + 17, comes 3 - early edges later
++    release_at = rcycle + 14 + early;
++    fork
++      release_after_ring_edge(release_at);
++    join_none
++    do begin
++      edges.push_back(rcycle + 8);
++      ring_frame(8'd0, {4'd0, 4'(p)}, P_UNSOLVED, 32'd0, 1'b1, status, value, raw);
++      statuses.push_back(status);
++    end while (status === ST_RESET && statuses.size() < 4);
++
++    // compare each status byte with the edge it came at
++    foreach (statuses[i]) begin
++      got = {got, $sformatf(" %h at edge %0d", statuses[i], edges[i] - release_edge)};
++      if (statuses[i] !== (edges[i] <= release_edge + 2 ? ST_RESET : ST_ACCEPTED))
++        fail($sformatf("resets: read of UNSOLVED with its status byte at ring edge %0d after core_rst_n rose: status %h",
++                       edges[i] - release_edge, statuses[i]));
++      if (edges[i] == release_edge + 3 - early) probed = 1'b1;
++    end
++    if (!probed)
++      fail($sformatf("resets: no read of UNSOLVED with its status byte at ring edge %0d after core_rst_n rose:%s",
++                     3 - early, got));
++
++    // the accepted read returns the cleared count
++    if (status === ST_ACCEPTED) begin
++      ring_complete(4'(p), status, value);
++      if (status !== ST_DATA)
++        fail($sformatf("resets: fetch of UNSOLVED after the core reset: status %h", status));
++      else if (value !== 32'd0)
++        fail($sformatf("resets: UNSOLVED of partition %0d reads %0d after the core reset, %0d before it", p, value,
++                       counted));
++    end
++    wait_abort("reads across the release");
++    $display("resets: UNSOLVED of partition %0d, %0d before the core reset, read with status%s, then %0d", p, counted,
++             got, value);
++  endtask
++
++  // Read UNSOLVED across the end of a core reset with a status byte at the last refused edge, then count
++  // unsolved windows and read it again with a status byte at the first accepted edge.
++  task automatic unsolved_across_reset();
++    int p = -1;
++    int by_reset_depth [PARTS] = '{4, 3, 2, 1, 7, 0, 6, 5};
++    logic [31:0] counted;
++
++    // take the partition that leaves reset last among those with window 0 unsolved
++    load_case("cluster_strengths");
++    foreach (by_reset_depth[i]) if (p < 0 && unsolved_after(by_reset_depth[i], 0) != 0) p = by_reset_depth[i];
++    if (p < 0) halt("case cluster_strengths: window 0 is unsolved in no partition");
++    ring_read(4'(p), P_UNSOLVED, counted);
++    read_across_release(p, counted, 1'b1);
++
++    // window 0 of the case leaves an unsolved count
++    apply_config();
++    feed_rounds(0, 6, 0);
++    wait_windows(1, 8000);
++    ring_read(4'(p), P_UNSOLVED, counted);
++    if (counted !== unsolved_after(p, 0) || counted === 32'd0)
++      fail($sformatf("resets: UNSOLVED of partition %0d reads %0d ahead of the core reset, the model %0d", p,
++                     counted, unsolved_after(p, 0)));
++    read_across_release(p, counted, 1'b0);
++  endtask
++
+   task automatic test_resets();
+     logic [7:0] status;
+     logic [31:0] value;
+@@ -1145,6 +1287,7 @@ module bpd_cluster_tb;
+     feed_rounds(0, n_rounds - 1, 0);
+     wait_windows(n_packets, 8000);
+     $display("resets: the case decoded after the resets");
++    unsolved_across_reset();
+   endtask
+ 
+   // wait for the given number of packets from all partitions together
 diff --git a/tb/bpd_partition_tb.sv b/tb/bpd_partition_tb.sv
-index d5bd1c3..c39f9bf 100644
+index d5bd1c3..9fa6592 100644
 --- a/tb/bpd_partition_tb.sv
 +++ b/tb/bpd_partition_tb.sv
 @@ -21,6 +21,7 @@ module bpd_partition_tb;
@@ -388,12 +492,14 @@ index d5bd1c3..c39f9bf 100644
    endtask
  
    // The loader folds at the edge that ends the result read, the edge that raises cor_valid. A window
-@@ -1285,6 +1362,41 @@ module bpd_partition_tb;
+@@ -1285,13 +1362,78 @@ module bpd_partition_tb;
    int fold_offset = -1;
    int fold_pairs = 0;
    int fold_hits = 0;
 +  int unsolved_before_fold = 0;
 +  int unsolved_at_fold = 0;
++  int writes_before_fold = 0;
++  int writes_at_fold = 0;
 +
 +  // Read WINDOWS, or UNSOLVED for an unsolved window, with the strobe captured at the edge before the
 +  // fold or at the fold itself. The result is written at the fold, so only the second read sees it.
@@ -427,33 +533,103 @@ index d5bd1c3..c39f9bf 100644
 +    if (unsolved && at_fold) unsolved_at_fold++;
 +    if (unsolved && !at_fold) unsolved_before_fold++;
 +  endtask
++
++  // Write UNSOLVED of an unsolved window with the strobe captured at the edge before the fold or at the
++  // fold, then read it. The request stage delays a write by one edge, so only the first write reaches the
++  // register at the counting edge. Either write must leave the new count.
++  task automatic write_at_fold(input string name, input int w, input longint fold_edge, input bit at_fold,
++                               output longint capture_edge);
++    logic [31:0] value, data;
++    longint edge_wanted;
++    string place;
++    data = at_fold ? 32'd0 : 32'hFFFF_FFFF;
++    place = at_fold ? "at" : "one edge before";
++    edge_wanted = fold_edge - 1 + at_fold;
++    capture_edge = -1;
++    if (cycle >= edge_wanted - 1) begin
++      fail($sformatf("fold_burst: case %s window %0d: too late for a write at edge %0d", name, w, edge_wanted));
++      return;
++    end
++    while (cycle < edge_wanted - 1) tick();
++    reg_write_word(REG_UNSOLVED, data);
++    capture_edge = reg_capture_edge;
++    reg_read(REG_UNSOLVED, value);
++    if (value !== unsolved_after(w))
++      fail($sformatf("fold_burst: case %s window %0d: UNSOLVED %h after a write of %h %s the count, the model %0d",
++                     name, w, value, data, place, unsolved_after(w)));
++    else
++      $display("fold_burst: case %s window %0d: write of %h captured %s the count ignored, UNSOLVED reads %0d", name,
++               w, data, place, value);
++  endtask
  
    // Hold window w+1's rounds back, then offer two of them so that they are taken at the edge before
    // window w's fold and at the fold itself. Odd windows have one round buffered ahead of the pair.
-@@ -1326,6 +1438,10 @@ module bpd_partition_tb;
+-  task automatic fold_case(input string name, inout int worst_iter);
++  task automatic fold_case(input string name, input bit write_unsolved, inout int worst_iter);
+     int last, first, iterations, offset;
+-    longint fold_edge, predicted;
+-    bit paired;
++    longint fold_edge, predicted, write_edge;
++    bit paired, wrote;
+     string taken;
+     load_case(name);
+     cor_mode = 0;
+@@ -1326,6 +1468,14 @@ module bpd_partition_tb;
          fold_pairs++;
        end
  
-+      // read a status register around the fold, at it for odd windows
-+      if (fold_offset >= 0)
++      // read a status register around the fold, at it for odd windows, or write UNSOLVED there
++      wrote = fold_offset >= 0 && write_unsolved && !expect_words[4 * w][4];
++      if (wrote)
++        write_at_fold(name, w, syn_accept_edge[last] + PASS_ROWS * (iterations + 1) + fold_offset, w % 2,
++                      write_edge);
++      else if (fold_offset >= 0)
 +        read_at_fold(name, w, syn_accept_edge[last] + PASS_ROWS * (iterations + 1) + fold_offset, w % 2);
 +
        // wait for the packet; after an unpaired fold, feed window w+1 so that it too waits for its last round
        wait_packet(w + 1, $sformatf("case %s window %0d", name, w), worst_iter);
        if (pkt_next <= w) return;
-@@ -1365,9 +1481,13 @@ module bpd_partition_tb;
+@@ -1343,6 +1493,19 @@ module bpd_partition_tb;
+                        w, offset, fold_offset));
+       end
+ 
++      // check that the write met the count, at the register for even windows and at the port for odd ones
++      if (wrote) begin
++        if (write_edge != fold_edge - 1 + w % 2) begin
++          fail($sformatf("fold_burst: case %s window %0d: UNSOLVED write captured at edge %0d, the count at edge %0d",
++                         name, w, write_edge, fold_edge));
++        end else begin
++          $display("fold_burst: case %s window %0d: UNSOLVED write captured at edge %0d, the count at edge %0d", name,
++                   w, write_edge, fold_edge);
++          if (w % 2 == 1) writes_at_fold++;
++          else writes_before_fold++;
++        end
++      end
++
+       // check that the pair was taken at the edge before the fold and at the fold
+       if (paired) begin
+         taken = $sformatf("case %s window %0d folds at edge %0d, raw rounds %0d and %0d taken at %0d and %0d",
+@@ -1363,11 +1526,19 @@ module bpd_partition_tb;
+ 
+   task automatic test_fold_burst();
      int worst_iter = 0;
-     fold_case("part_x_basic", worst_iter);
-     fold_case("part_z_basic", worst_iter);
-+    fold_case("part_strengths_x", worst_iter);
+-    fold_case("part_x_basic", worst_iter);
+-    fold_case("part_z_basic", worst_iter);
++    fold_case("part_x_basic", 1'b0, worst_iter);
++    fold_case("part_z_basic", 1'b0, worst_iter);
++    fold_case("part_strengths_x", 1'b0, worst_iter);
++    fold_case("part_meas_clip", 1'b1, worst_iter);
      $display("fold_burst: %0d of %0d pairs met a fold edge", fold_hits, fold_pairs);
 -    if (fold_pairs != 7 || fold_hits != 7)
 -      fail($sformatf("fold_burst: %0d of %0d pairs met a fold edge, expected 7 of 7", fold_hits, fold_pairs));
-+    if (fold_pairs != 9 || fold_hits != 9)
-+      fail($sformatf("fold_burst: %0d of %0d pairs met a fold edge, expected 9 of 9", fold_hits, fold_pairs));
++    if (fold_pairs != 11 || fold_hits != 11)
++      fail($sformatf("fold_burst: %0d of %0d pairs met a fold edge, expected 11 of 11", fold_hits, fold_pairs));
 +    if (unsolved_before_fold == 0 || unsolved_at_fold == 0)
 +      fail($sformatf("fold_burst: UNSOLVED read %0d time(s) one edge before a fold and %0d time(s) at one",
 +                     unsolved_before_fold, unsolved_at_fold));
++    if (writes_before_fold == 0 || writes_at_fold == 0)
++      fail($sformatf("fold_burst: UNSOLVED written %0d time(s) one edge before a fold and %0d time(s) at one",
++                     writes_before_fold, writes_at_fold));
    endtask
  
    // run selection
