@@ -126,8 +126,8 @@ $(SPR_PART)/final/bpd_partition_spares.png: $(SPR_PART)/final/final.gds scripts/
 $(SPR_TOP)/final/bpd_cluster_spares.png: $(SPR_TOP)/final/final.gds scripts/eco_picture_def.py flow/common/picture.tcl
 	cut -f2 $(SPR_TOP)/plan/groups.tsv | tail -n +2 > $(SPR_TOP)/final/spare_cells.txt
 	$(PYTHON) scripts/eco_picture_def.py --def $(SPR_TOP)/final/final.def --cells $(SPR_TOP)/final/spare_cells.txt \
-	  --out $(SPR_TOP)/final/spare_cells.def
-	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(SPR_TOP)/final/spare_cells.def PICTURE_LEFS=$(CURDIR)/$(SPR_PART)/views PICTURE_PNG=$@ \
+	  --macros bpd_partition --no-supply-pins --out $(SPR_TOP)/final/spare_cells.def
+	FLOW_ROOT=$(CURDIR) PICTURE_DEF=$(SPR_TOP)/final/spare_cells.def PICTURE_LEFS=$(CURDIR)/$(SPR_PART)/views/bpd_partition.lef PICTURE_PNG=$@ \
 	PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen $(OPEN_TOOL) -exit flow/common/picture.tcl > $@.log 2>&1
 
 spares-pictures: $(SPR_PART)/final/bpd_partition.png $(SPR_PART)/final/bpd_partition_spares.png \
