@@ -27,6 +27,20 @@ bpd_cluster_eco,setup_slack_ns,0
 bpd_cluster_eco,synth_cells,15418
 bpd_cluster_eco,timed_endpoints,24644
 bpd_cluster_eco,wire_length_um,317056
+bpd_cluster_spares,bench_window_cycles,2175
+bpd_cluster_spares,cell_area_um2,3914.48
+bpd_cluster_spares,core_area_um2,132557
+bpd_cluster_spares,die_area_um2,261705
+bpd_cluster_spares,excepted_endpoints,392
+bpd_cluster_spares,exceptions,14
+bpd_cluster_spares,hold_slack_ns,0.011694
+bpd_cluster_spares,max_delays_ns,10.941
+bpd_cluster_spares,period_ns,0.941
+bpd_cluster_spares,power_mw,552.249
+bpd_cluster_spares,setup_slack_ns,0
+bpd_cluster_spares,synth_cells,15418
+bpd_cluster_spares,timed_endpoints,24644
+bpd_cluster_spares,wire_length_um,317183
 bpd_partition,bench_iteration_cycles,81
 bpd_partition,bench_window_cycles,2109
 bpd_partition,cell_area_um2,7482.35
@@ -55,3 +69,17 @@ bpd_partition_eco,setup_slack_ns,0.043042
 bpd_partition_eco,synth_cells,38189
 bpd_partition_eco,timed_endpoints,37790
 bpd_partition_eco,wire_length_um,325261
+bpd_partition_spares,bench_iteration_cycles,81
+bpd_partition_spares,bench_window_cycles,2109
+bpd_partition_spares,cell_area_um2,7565.52
+bpd_partition_spares,core_area_um2,18812.9
+bpd_partition_spares,die_area_um2,20016.6
+bpd_partition_spares,excepted_endpoints,0
+bpd_partition_spares,exceptions,2
+bpd_partition_spares,hold_slack_ns,0.009988
+bpd_partition_spares,period_ns,0.941
+bpd_partition_spares,power_mw,68.341
+bpd_partition_spares,setup_slack_ns,0.043042
+bpd_partition_spares,synth_cells,38189
+bpd_partition_spares,timed_endpoints,37790
+bpd_partition_spares,wire_length_um,325496
