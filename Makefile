@@ -237,7 +237,7 @@ $(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS) spares-power-
 # The sign-off command's release bars on each configuration, after a whole
 # sign-off: the planted faults of the own checks reuse the dumps and the kept
 # drop reports that it leaves in build/. RELEASE_PARALLEL configurations run
-# side by side.
+# side by side, each cluster after its own partition.
 RELEASE_CONFIGS ?= $(SIGNOFF_CONFIGS)
 RELEASE_PARALLEL ?= 2
 .PHONY: release $(addprefix release-,$(ALL_SIGNOFF_CONFIGS))
@@ -250,6 +250,12 @@ release:
 	  echo "release: $$level $$(tail -n 1 $(SIGNOFF_STEPS_DIR)/release-$$level.log)"; \
 	done; \
 	exit $$status
+
+# A cluster's levels check reads its partition's report, which the
+# partition's own release run empties while it runs, so each cluster waits
+# for its partition.
+$(foreach level,bpd_cluster bpd_cluster_eco bpd_cluster_spares,$(eval release-$(level): | \
+	$(filter release-$(subst cluster,partition,$(level)),$(addprefix release-,$(RELEASE_CONFIGS)))))
 
 $(addprefix release-,$(ALL_SIGNOFF_CONFIGS)): release-%:
 	@start=$$(date +%s); echo "release: $* started"; \
