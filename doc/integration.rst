@@ -432,6 +432,35 @@ layout at every port. The cluster draws 552.2 mW at full load in its
 release 1.2 sign-off configuration, which gives each partition copy its
 own 68.341 mW (run R7).
 
+Release 1.3
+-----------
+
+Release 1.3 adds spare groups to release 1.2's layouts, so that a later
+fix can change the metal layers alone. Each partition holds 44 groups and
+the top 22, of eleven cells each: a scan flop ``SDFHx1_ASAP7_75t_R``, two
+NAND2, two NOR2, an inverter, an AOI22, an OAI21, an XOR2, a ``BUFx6f`` and
+a ``TIELOx1`` (Foamflower-BPD specification, Floorplan, Spare cells). Every
+spare and tie cell is named ``spare_gN_KIND_I`` and every spare input is on
+its group's net ``spare_gN_tie``, so you find the groups in the netlist or
+the DEF by name. Inside a partition copy the names carry the copy's path,
+for example ``u_part3/spare_g17_nand2_0``.
+
+To use a spare, move the pins that the fix needs from the tie net to the
+fix's nets, and leave the others tied. A spare flop in use takes its clock
+from a nearby clock tree leaf and can join a scan chain through its ``SI``
+and ``SE`` pins, since it is the design's own scan flop.
+
+The outline, pins, macros, grid and every released cell's place are
+release 1.2's. The frozen checks of run R9 found only the spares and their
+tie nets added, and 84 (partition) and 87 (top) nets rerouted. Release
+1.3's views have the same names as release 1.1's, under
+``build/spares/bpd_partition/views/`` and ``build/spares/bpd_cluster/views/``.
+The cluster's LEF is release 1.2's, byte for byte, so a chip floorplan made
+for release 1.2 takes release 1.3 as it is, but you must take every timing
+model, netlist, SPEF and GDS from the new set. Timing and power equal
+release 1.2's to within 0.01 ps and 0.01%; the spares leak about 0.4 uW in
+all (``doc/power_ir.rst``).
+
 Known limitations
 -----------------
 

@@ -29,6 +29,14 @@ Design
 - Every flop costs an inverter in ASAP7, since only the QN-output flops have
   scan twins and registers keep their polarity: about 5,300 cells at the
   top and a similar share in the partition.
+- Release 1.3's spares give a metal-only fix at most one flop and ten gates
+  from one group, all of them RVT and of small drive apart from the
+  buffer. A larger fix must take cells from several groups, about 21 um
+  apart in the partition and up to about 75 um apart at the top, or needs new
+  base layers.
+- Adding the spares is not a metal-only change itself: the groups take the
+  base layers where filler stood, so release 1.3 needs a full mask set.
+  Only later changes that use the spares can keep the base layers.
 
 Verification
 ------------
@@ -170,3 +178,18 @@ Verification
 - A bench that drives the partition from an ``initial`` block without a
   falling-edge offset sees, in Verilator, flops behind a clock gate take the
   new value one edge early. The committed benches drive on the falling edge.
+- The structure check reports nothing of the spares, whose inputs are tied
+  and whose outputs are open, so their configurations list no allowance
+  for them. Allowances of the kinds ``constant_output`` and ``undriven`` on
+  ``spare_*`` were tried and failed as names that match no finding.
+- The spare flops are never clocked, so they stay unknown in every
+  simulation of the final netlists (sign-off's gate-level bench, the scan
+  shift, the reset and the power runs); their outputs are open and carry
+  it nowhere. Flat timing leaves them out of its check for unclocked
+  registers, by their names and their clock pins' tie nets, and fails on a
+  spare flop that has a clock or sits off its tie net.
+- ``make signoff`` gives a free job slot to whichever step make reaches
+  first, so own checks can start ahead of a cluster's sign-off whose
+  partition has just passed. In run R9 release 1.1's cluster started 11
+  minutes after its partition passed. This lengthens the run but changes
+  no result.

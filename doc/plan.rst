@@ -706,4 +706,7 @@ tie nets differ, and goals on the spare cells added (484 and 242), on cells
 removed, resized and moved (none), on the nets rerouted (at most 200 at
 each level, the new tie nets and the neighbours that the router moves aside)
 and on setup and hold slack (no worse than release 1.2's by more than 2 ps
-at either level).
+at either level). From a fresh clone of commit 29cf61b, ``make signoff``
+(run R9) rebuilt releases 1.1, 1.2 and 1.3 and gave SIGNOFF PASS for all
+six configurations with every own check passing. The figures are in the
+README and in the run record of R9 in ``runs/``.

@@ -116,6 +116,40 @@ report equals R7's in every other figure. R7 did not run the ECO's summed
 drop, since the ECO'd cluster's sign-off failed on its configuration (see
 the run record).
 
+Release 1.3
+-----------
+
+Release 1.3 adds 484 spare cells to each partition and 242 to the top. The
+spares are idle, with every input held low, so they add only leakage:
+47 nW a partition and 24 nW at the top, about 0.4 uW for the cluster at
+the typical corner, the difference of the sign-off leakage figures of the
+two releases in run R9. No other figure moves by more than 0.03%, apart
+from the top's VDD drop:
+
+================================  ===========  ===========  ====
+figure                            1.2          1.3          run
+================================  ===========  ===========  ====
+partition, standard cells, full   12.324 mW    12.325 mW    R9
+partition, typical over full      24.2%        24.2%        R9
+partition, idle over full         3.3%         3.3%         R9
+partition, sign-off power, full   68.341 mW    68.341 mW    R9
+partition, leakage (sign-off)     1.660632 mW  1.660679 mW  R9
+partition, static drop VDD        0.583%       0.583%       R9
+partition, static drop VSS        0.539%       0.539%       R9
+cluster, standard cells, full     65.078 mW    65.081 mW    R9
+cluster, typical over full        28.1%        28.1%        R9
+cluster, idle over full           11.4%        11.4%        R9
+cluster, sign-off power, full     552.249 mW   552.249 mW   R9
+cluster, top leakage (sign-off)   0.011836 mW  0.011859 mW  R9
+cluster, static drop VDD          0.823%       0.792%       R9
+cluster, static drop VSS          0.900%       0.900%       R9
+summed drop at 1.25 x, VDD        1.757%       1.718%       R9
+summed drop at 1.25 x, VSS        1.799%       1.800%       R9
+================================  ===========  ===========  ====
+
+The top's grid and load are unchanged, and the 0.03-point fall of its VDD
+drop with the spares has not been traced to its cause.
+
 What the figures rest on
 ------------------------
 

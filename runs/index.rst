@@ -553,3 +553,47 @@ SIGNOFF_FLAGS=--record``), and it is not edited by hand.
      - 
      - model within 3.9 ps of the layout at every port
      - ``2026-12-25-release-1-2-eco.rst``
+   * - R9
+     - 29cf61b
+     - all six
+     - clean make signoff with --record, configurations side by side (8,157 s): bpd_partition PASS (28 checks), bpd_cluster PASS (29), bpd_partition_eco PASS (29), bpd_cluster_eco PASS (30), bpd_partition_spares PASS (29), bpd_cluster_spares PASS (30); every own check passed (24 of 24)
+     - +43.0 / 0.0 (latch), all three releases
+     - 0
+     - +10.0 / +11.7, all three releases
+     - 0
+     - 0 (router and sign-off drc)
+     - spares: 484 and 242 cells added, 84 and 87 nets rerouted; drop summed 1.72% / 1.80%
+     - ``2026-12-25-release-1-3-spares.rst``
+   * - RL5
+     - 29cf61b
+     - both spares configurations
+     - release bars on R9's build: bpd_partition_spares PASS (31 checks, 5 faults caught), bpd_cluster_spares PASS (32 checks, 8 faults caught) on its second run, after a first failed its levels check beside the partition's release run; record judged 16 of 16 at each level
+     - +43.0 / 0.0 (latch)
+     - 0
+     - +10.0 / +11.7
+     - 0
+     - 0 (sign-off drc)
+     - figures equal to R9's
+     - ``2026-12-25-release-1-3-spares.rst``
+   * - V5
+     - 29cf61b
+     - both
+     - the three releases' views written and read back on R9's build: 42 sessions PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - model within 3.9 ps of the layout at every port
+     - ``2026-12-25-release-1-3-spares.rst``
+   * - CI5
+     - e4a5c95
+     - both
+     - .ci/run on a fresh clone, empty HOME, idle machine: 13 of 13 steps pass in 1,052 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-25-release-1-3-spares.rst``

@@ -14,33 +14,36 @@ holds the register-ring node and gates each partition's clock.
 `flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
 the partition's is `doc/images/bpd_partition_final.png`.*
 
-**Status: release 1.2, from commit 1712020.** Release 1.2 adds one
-partition register, UNSOLVED at address 22, which counts the windows that
-finish unsolved, so that the control software can watch each decoder's
-failure rate (Foamflower-BPD interface, Partition registers). It is made as
-a functional ECO on release 1.1's routed partition (`eco/`, `eco.mk`), and
-the cluster keeps release 1.1's layout around eight copies of the ECO'd
-partition. One `make signoff` from a fresh clone of commit 1712020, with
-`build/` linked to an empty folder, run R8 (6,945 s at 8 threads), rebuilt
-release 1.1 and the ECO to GDS and gave SIGNOFF PASS for all four
-configurations: release 1.1's partition (28 checks) and cluster (29), with
-release 1.1's figures, and the ECO's partition (29) and cluster (30), and
-all 17 own checks of both releases passed. The sign-off command's release
-bars on the ECO's configurations, run RL4 on R8's build, passed
-(partition 31 checks, cluster 32), each planted fault of the own checks
-turning its check from pass to fail (4 and 8 faults). `make views` then
-built the hand-off sets on the same build and each view was read back
-(run V4). Release 1.2's hand-off set is `build/eco/bpd_partition/views/`
-and `build/eco/bpd_cluster/views/` (`doc/integration.rst`). An earlier
-clean run, R7 of commit 2cf3b48, had failed the ECO'd cluster's frozen
-check on its configuration, which 1712020 fixes. Commits after 1712020
-change only the records, documents and pictures, and the generated
-figures that R8 wrote. The table gives release 1.1's figures from R6
-unless its row names another run; release 1.2's are in
-`runs/2026-12-25-release-1-2-eco.rst`. What is still open is under
-[Open items](#open-items). Release 1.1 (commit 61d3ae4, runs R6, RL2 and
-V2) is recorded in `runs/2026-12-25-release-1-1.rst`, release 1.0 (commit
-4771976, runs R5, RL1 and V1) in `runs/2026-12-24-clean-run-r5.rst`.
+**Status: release 1.3, from commit 29cf61b.** Release 1.3 is release 1.2
+with spare groups at both levels, the base on which a later fix can be
+made in the metal layers alone. 44 groups of eleven cells stand in each
+partition and 22 in the top's own rows, about 1% of each level's placed
+cells, every partition register within 15.4 um and every top register
+within 25.7 um of a spare flop (Foamflower-BPD specification, Floorplan,
+Spare cells). They are added by a scripted stage on release 1.2's final
+databases (`spares.mk`, `flow/*/spares*.tcl`), which moves or changes no
+released cell. One `make signoff` from a fresh clone of commit 29cf61b,
+with `build/` linked to an empty folder, run R9 (8,157 s at 8 threads),
+rebuilt releases 1.1, 1.2 and 1.3 to GDS and gave SIGNOFF PASS for all six
+configurations, three at a time: release 1.1's partition (28 checks) and
+cluster (29), release 1.2's (29, 30) and release 1.3's `bpd_partition_spares`
+(29) and `bpd_cluster_spares` (30), and all 24 own checks of the three
+releases passed. The sign-off command's release bars on the spares'
+configurations, run RL5 on R9's build, passed (partition 31 checks,
+cluster 32), each planted fault of the own checks turning its check from
+pass to fail (5 and 8 faults). Release 1.3's hand-off set is
+`build/spares/bpd_partition/views/` and `build/spares/bpd_cluster/views/`
+(`doc/integration.rst`); `make views` built it on the same build and each
+view was read back (run V5). Commits after 29cf61b change only the
+records, documents, pictures, the picture rule of the top's spares
+(3d91048), the order of `make release` (e4a5c95), and the generated
+figures that R9 wrote. Release 1.3's figures
+are in `runs/2026-12-25-release-1-3-spares.rst`, release 1.2's in
+`runs/2026-12-25-release-1-2-eco.rst`; the table gives release 1.1's from
+R6 unless its row names another run. What is still open is under
+[Open items](#open-items). Release 1.2 (commit 1712020, runs R8, RL4 and
+V4), release 1.1 (commit 61d3ae4, runs R6, RL2 and V2) and release 1.0
+(commit 4771976, runs R5, RL1 and V1) are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,7 +69,12 @@ V2) is recorded in `runs/2026-12-25-release-1-1.rst`, release 1.0 (commit
 | control outputs after reset | never unknown | pass at both levels | R6 |
 | mutants | 26 of 30 and 14 of 20 | partition 30/30 and 20/20, cluster 30/30 and 17/20 | R6 |
 | the cluster's three survivors | answered by a better test | the long ROUNDS bench fails on mutant 96 and passes on the RTL (RB2; on release 1.2's RTL RB3); the partition properties under which mutants 100 and 104 change no output are proved, the one behind 104 with lemmas that make it inductive (MP3; on release 1.2's RTL MP4) | RB2, RB3, MP3, MP4 |
-| UNSOLVED (release 1.2) | counts unsolved windows, read at both levels | the partition bench reads it against the model after every window, across a skip, around a core reset in mid-window and at the edge that writes the result; the cluster bench over the ring in all eight partitions; each check failed on a bad counter | R8 |
+| UNSOLVED (release 1.2) | counts unsolved windows, read at both levels | the partition bench reads it against the model after every window, across a skip, around a core reset in mid-window, at the edge that writes the result, and after a write at its counting edge; the cluster bench over the ring in all eight partitions, and right after a core reset ends; each check failed on a bad counter | R9 |
+| spare groups (release 1.3) | about 1% of each level's placed cells; every partition register within 25 um, every top register within 60 um of a spare flop | partition 484 cells in 44 groups (1.00%), farthest register 15.4 um; top 242 in 22 (0.98%), 25.7 um; every group complete, tied and open; a deleted group fails the check | R9 |
+| spare insertion (release 1.3) | no cell removed, resized or moved; at most 200 nets rerouted; setup and hold within 2 ps of release 1.2's | partition 484 added, 84 rerouted; top 242 added, 87 rerouted; none removed, resized or moved; slack within 0.01 ps at both levels | R9 |
+| sign-off, release 1.3 | SIGNOFF PASS for the configurations of releases 1.1, 1.2 and 1.3 in one run | all six pass (28, 29, 29, 30, 29, 30 checks); all 24 own checks pass | R9 |
+| release bars, release 1.3 | SIGNOFF PASS with `--release` for the spares' configurations | partition: PASS (31 checks, 5 of 5 faults caught); cluster: PASS (32 checks, 8 of 8) | RL5 |
+| hand-off views, release 1.3 | read back, model within 10 ps of the layout | 42 sessions of the three releases pass; release 1.3's largest port gap 3.9 ps; both LEF abstracts equal release 1.2's | V5 |
 | ECO goals (release 1.2) | partition: at most 600 cells added, 200 removed, none resized or moved, 1,500 nets rerouted, setup and hold within 5 ps of release 1.1's | 413 added, 113 removed, 0 resized, 0 moved, 768 nets rerouted; setup +43.0 ps, hold +10.0 ps; cluster: nothing added, removed or resized, DEF unchanged | R8 |
 | a partition out of service | the others' stream goes on | the partition bench's `skip`, `skip_burst` and `fold_burst` tests and the cluster bench's `skip` test pass | R6 |
 | hand-off views | read back, model within 10 ps of the layout | pass at both levels and all three corners; largest port gap 3.9 ps (partition), 3.4 ps (cluster) | V2 |
@@ -93,7 +101,7 @@ mean clock arrival of the top's own registers.
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tests/` | also the long ROUNDS bench, the partition properties of the mutant proofs, and the planted faults of the own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and final scripts by level |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and final scripts by level, and release 1.3's spares stage (`spares.tcl`, `spares_final.tcl`, driven by `spares.mk`) |
 | `scripts/` | the own checks: scan shift, reset, flat timing, layout targets, power ratios, summed drop, bump feed points, floorplan check, the ROUNDS bench runner and the mutant proofs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
@@ -108,14 +116,18 @@ You need the installed tools that `tools/README.rst` lists and the
 sign-off command `signoff`, which is the project's sign-off.
 
     make ci              # the continuous-integration checks (the test command)
-    make signoff         # both levels to GDS and release 1.2's ECO on them, sign-off of
-                         # each of the four configurations, then the own checks
+    make signoff         # both levels to GDS, release 1.2's ECO and release 1.3's spares on
+                         # them, sign-off of the six configurations side by side, then the
+                         # own checks (RELEASE_1_1=0 leaves release 1.1's out)
     make release         # the release bars of every configuration, after make signoff
-                         # (RELEASE_CONFIGS="bpd_partition_eco bpd_cluster_eco" for release 1.2's)
-    make views           # the hand-off views of both levels, release 1.1's and release 1.2's
+                         # (RELEASE_CONFIGS="bpd_partition_spares bpd_cluster_spares" for release 1.3's)
+    make views           # the hand-off views of both levels, of releases 1.1, 1.2 and 1.3
     make views-check     # each of release 1.1's views read back in a fresh session
     make views-check-eco # each of release 1.2's views read back
+    make views-check-spares          # each of release 1.3's views read back
     make eco-layouts equiv-eco       # release 1.2's ECO to GDS, and its equivalence with the patched RTL
+    make spares-layouts spares-equiv # release 1.3's spares to GDS, and the spared partition's equivalence
+    make spares-pictures # the spared partition, and the spares alone at both levels
     make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
     make rounds-bench    # the long ROUNDS bench on the RTL and on its mutant (about 1 h)
     make mutant-proofs   # the partition properties behind two mutants (about 30 min)
@@ -128,8 +140,9 @@ and runs repeat exactly only at a fixed count. The own checks take
 `build/signoff_steps/`.
 
 `make views` writes release 1.1's hand-off set of each level to
-`build/NAME/views/`, and release 1.2's, from the ECO'd partition and the
-cluster around it, to `build/eco/NAME/views/`. Each set holds
+`build/NAME/views/`, release 1.2's, from the ECO'd partition and the
+cluster around it, to `build/eco/NAME/views/`, and release 1.3's, with the
+spare groups, to `build/spares/NAME/views/`. Each set holds
 the GDS (the cluster's with the eight partition copies), the LEF abstract,
 Liberty models at SS, TT and FF, each written in a session of its own, the
 final netlist, the SPEF of the kit's one extraction corner and the SDC of
@@ -140,14 +153,37 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.2 closes the sign-off of all four
-configurations (run R8), the ECO's release bars (run RL4) and the hand-off
-views (run V4), and answers mutant 104. What stays
+`signoff/pending` is empty. Release 1.3 closes the sign-off of all six
+configurations of releases 1.1, 1.2 and 1.3 in one run (R9), the spares'
+release bars (run RL5) and their hand-off views (run V5), and the two
+UNSOLVED cases that release 1.2 left untested. CI runs the function checks
+of each distinct RTL once: release 1.3 has release 1.2's RTL and benches,
+so its configurations add no bench run to `make ci`. `.ci/run` on a fresh
+clone of commit e4a5c95, with an empty `HOME`, on an otherwise idle
+machine passed 13 of 13 steps in 1,052 s (run CI5), within the aim of about
+20 minutes; the longest step is the function checks of release 1.2's
+partition (1,051 s). What stays
 open is known and listed, with its reasons, in `doc/known_issues.rst`; the
 main items are:
 
-- CI passed 13 of 13 steps in 1,539 s beside a clean sign-off run, over
-  the aim of about 20 minutes; it was not timed on an idle machine.
+- The spares are in place but no metal-only change has used them yet.
+  Adding them took the base layers where filler stood, so release 1.3
+  itself needs a full mask set.
+- The structure check reports nothing of the spares, so their
+  configurations list no allowance for their tied inputs and open outputs
+  (both kinds were tried and failed as matching no finding).
+- UNSOLVED's wrap from 0xFFFFFFFF to 0 is not tested, the read after a
+  core reset runs at one phase of the two clocks only, and the counting
+  edge in the write test is taken from the interface's rule, not seen
+  inside the partition.
+- The top's VDD drop reads 0.03 points lower with the spares (0.792%
+  against 0.823% in R9) on an unchanged grid and load; the cause has not
+  been traced.
+- The first release run of the spares' cluster failed its levels check
+  because it ran beside its partition's release run, which empties the
+  report that the check reads; it passed alone, and `make release` now
+  orders them (e4a5c95). In `make signoff`, own checks can take job slots
+  ahead of a cluster's sign-off, which lengthened R9.
 - The ECO'd cluster's frozen check starts from release 1.1's netlist,
   because the sign-off command refuses a start equal to the final layout
   and the ECO leaves the cluster's DEF byte for byte as it was. The own
@@ -160,7 +196,8 @@ main items are:
   5,200 crossings (all present in R6); with whole straps the drop analysis
   joins them at their middles only and read 3.88% (run C10).
 - Three control mutants of the cluster survive sign-off's draw (17 of 20
-  caught against a bar of 14), in release 1.1 and in release 1.2. A long
+  caught against a bar of 14), in release 1.1 and in releases 1.2 and 1.3,
+  which share their RTL. A long
   bench outside sign-off catches one (RB2, RB3), and partition properties,
   proved on the RTL from any start state after reset, show that the other
   two change no output (MP3, MP4). Mutant 104's property, undecided on
