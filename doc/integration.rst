@@ -140,8 +140,9 @@ clock          period    notes
                          ``core_clk``
 =============  ========  ===================================================
 
-Both clocks must run continuously in mission mode. The top gates
-``core_clk`` for each partition on its own, so the clock need not be
+Both clocks must run continuously in mission mode. Either clock may run
+slower than its period here; every count in cycles still holds. The top
+gates ``core_clk`` for each partition on its own, so the clock need not be
 stopped while the cluster is idle. The constraints allow 28 ps of setup and
 8 ps of hold uncertainty on each clock, with 5% early and late derating on
 cells and wires. Your clock's jitter and the skew at the cluster's pin must

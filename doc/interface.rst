@@ -46,11 +46,19 @@ beats (576 bits, beat b holding packet bits 64b+63 to 64b). Partition p's
 bit 72p + 6i + j. ``tlast`` is high on the ninth beat only.
 
 The distributor frames on ``tlast``. After a core reset it drops every beat
-up to and including the first one with ``tlast``. A packet whose ``tlast``
-comes on another beat than the ninth is dropped whole, up to and including
-the next beat with ``tlast``, counted in DROPPED, and sets the sticky
-alignment-lost flag, which marks every later correction header until the
-next core reset. A core reset is the recovery from a lost alignment.
+up to and including the first one with ``tlast``. These beats are not
+counted in DROPPED and don't set the flag.
+
+A packet whose ``tlast`` comes before its ninth beat is dropped up to and
+including that ``tlast``; one whose ninth beat lacks ``tlast`` is dropped up
+to and including the next beat with ``tlast``. Such a packet is counted in
+DROPPED and sets the sticky alignment-lost flag, which stays set until the
+next core reset. The distributor drops, counts and flags the packet when
+it reaches the beat that shows the fault, at the latest 9 ``core_clk``
+cycles after the first edge after that beat at which ``s_axis_syn_tready``
+is high. The flag then marks every correction header that enters the
+output stage, which holds two beats, so every window that uses a later
+round carries it. A core reset is the recovery from a lost alignment.
 
 Correction packet
 ~~~~~~~~~~~~~~~~~
@@ -68,8 +76,10 @@ waiting is granted in the cycle after it arrives. The syndrome and correction sp
 are balanced, so partitions that start a window on the same syndrome
 packet and need the same number of cycles for it request in the same
 cycle. This holds, for example, for windows that all run to the same
-iteration cap. If partition 3 was granted last and partitions 0, 2, 5 and
-7 request in one cycle, their packets leave in the order 5, 7, 0, 2.
+iteration cap, as long as no loader is full: the partitions behind a
+full one take the round later (Loader and windows). If partition 3 was
+granted last and partitions 0, 2, 5 and 7 request in one cycle, their
+packets leave in the order 5, 7, 0, 2.
 
 Header beat:
 
@@ -119,7 +129,8 @@ byte  field
 The node decrements byte 0 as it forwards it, so the executing node sends
 255 on and no later node executes the frame. Targets 0 to 7 are the
 partitions' registers and target 8 the cluster's. For a frame that it
-executes, the node rewrites byte 7, and for a fetch also bytes 3 to 6:
+executes, the node rewrites byte 7, and for a fetch also bytes 3 to 6,
+which are 0 unless the status is 0x10:
 
 ==========  ========================================================
 status      meaning
@@ -138,8 +149,11 @@ The node judges an access when it writes the status byte, in the order
 previous access is in flight, so an access whose status byte comes after the
 previous access has completed is accepted. A core reset drops any access in
 flight, including one accepted in the ring cycle in which the reset arrives,
-and a later fetch returns 0x12 until a new access is accepted. A fetch
-already past its byte 2 keeps the answer it began with.
+and a later fetch returns 0x12 until a new access is accepted.
+
+A command with bit 6 set is a fetch, whatever bit 7. A fetch answers for
+the last accepted access, whatever target it names. A fetch takes the state
+of the last access at the ``ring_clk`` edge that takes its byte 2.
 
 A read is thus two frames: the access, then a fetch. A write completes
 without a fetch, and a fetch after it returns status 0x10 with data 0. An
@@ -161,6 +175,12 @@ address  name     acc   function
 3        ROUNDS   R     syndrome packets delivered since core reset
 4        RESULTS  R     correction packets sent since core reset
 =======  =======  ====  ==============================================
+
+STATUS bit 0 is the alignment-lost flag, set as Syndrome packet gives.
+Bit 8 + p follows partition p's ``clk_req`` (Partition ports), a few cycles
+late. A packet counts in ROUNDS when the distributor passes its ninth beat
+on, which can be before every partition has taken the round. RESULTS does
+not count the abort beat.
 
 A write to a read-only address is accepted and ignored. A read of an
 address not listed returns 0.
@@ -215,8 +235,11 @@ After a core reset, the partition takes the first round as raw round -1 and
 opens window 0 once rounds 0 to 5 are in. Window w+1 starts when window w
 has produced its result and rounds 3w+6 to 3w+8 are in. The loader buffers
 up to three rounds ahead; ``syn_ready`` is low while those three are held
-and the current window has not finished. A round accepted while a window
-runs never changes that window.
+and the current window has not finished. A round reaches each partition
+when that partition has room: while one partition's loader is full, its
+stage of the syndrome spine holds the round's last beat, so the partitions
+behind it on the spine take the round later. A round accepted while a
+window runs never changes that window.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -252,7 +275,11 @@ window whose result waits behind a stalled correction output. Every
 iteration that issues all 72 rows lands its last posterior write 81 cycles
 after its first issue, counted inclusively, so ITER_CYCLES reads 81 whenever
 no window is running; during an iteration's tail it may read less. STATE
-bit 0 stays 1 while a finished window waits for the result register.
+bit 0 stays 1 while a finished window waits for the result register. STATE
+bits 3:2 count the rounds that wait for the store while a window runs; a
+round taken while no window runs goes into the store and is not counted.
+CAP, LEG_LENGTH and SOLUTIONS read back the value written; a window takes 1
+for 0, and 28 for a CAP above 28.
 
 UNSOLVED counts the finished windows whose result has the solved flag
 (LAST_RESULT bit 4) clear, so the control software can sample it at any
@@ -339,7 +366,8 @@ synchronizers. ``core_rst_n`` must stay low for at least three ``ring_clk``
 periods plus eight ``core_clk`` cycles; ``ring_rst_n`` for at least three
 ``ring_clk`` periods. While the core is in reset, ``s_axis_syn_tready`` and
 ``m_axis_cor_tvalid`` are low. While the ring is in reset,
-``ring_out_valid`` is low.
+``ring_out_valid`` is low. The node frames and executes from the third
+``ring_clk`` edge after ``ring_rst_n`` rises.
 
 The ring node sees the end of a core reset through its own synchronizer,
 only after the second ``ring_clk`` edge that follows the rise of

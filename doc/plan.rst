@@ -196,8 +196,8 @@ the test of d(N) in the read-only pass, where N is the CAP register. The
 iterations used are u for a stop at the test of d(u) (0 where the all-zero
 decision satisfies), and N at the cap.
 The result is the best solution, or d(N) with the solved flag clear when no
-test counted. LEG_LENGTH, SOLUTIONS and CAP take 1 where 0 is written, and
-CAP takes 28 where more is written.
+test counted. LEG_LENGTH, SOLUTIONS and CAP read back the value written; a
+window takes 1 for 0, and 28 for a CAP above 28.
 
 Configuration is copied when a window starts, so a register write during a
 window takes effect at the next one.
@@ -325,8 +325,10 @@ A window that runs to its cap issues N + 1 passes of 72 rows. At N = 28 it
 takes about 2,100 cycles from its start to its result, against 2,550 cycles
 between windows (three rounds at 800 ns, 941 ps a cycle). The result adds
 the candidate read (8 cycles), the packet (4 beats), the round-robin wait of
-up to seven other packets (28 cycles) and the spines (about 12 cycles), so
-the last syndrome beat to the last correction beat is about 2,160 cycles.
+up to seven other packets (35 cycles: five a packet, one for the grant token
+and four beats) and the spines (about 12 cycles), so the last syndrome beat
+to the last correction beat is about 2,160 cycles; the cluster bench
+measured 2,175 in run R6, within the limit of 2,550.
 
 Candidate store
 ---------------
