@@ -170,9 +170,9 @@ refused with status 0x03 until the ring node sees the end of the core
 reset, two ``ring_clk`` edges after ``core_rst_n`` rises, by which time every
 partition is out of reset with its status registers cleared. The reset
 simulation holds both from time zero and releases ``ring_rst_n`` at 30 ns
-and ``core_rst_n`` at 37.528 ns. While the core is in reset,
-``s_axis_syn_tready`` and ``m_axis_cor_tvalid`` are low, and while the
-ring is in reset, ``ring_out_valid`` is low.
+and ``core_rst_n`` at 37.528 ns. The interface (Resets) gives the edge
+from which ``s_axis_syn_tready``, ``m_axis_cor_tvalid`` and
+``ring_out_valid`` are low in a reset.
 
 Port timing
 -----------

@@ -364,9 +364,12 @@ reset             effect
 Both resets are asserted asynchronously and released through
 synchronizers. ``core_rst_n`` must stay low for at least three ``ring_clk``
 periods plus eight ``core_clk`` cycles; ``ring_rst_n`` for at least three
-``ring_clk`` periods. While the core is in reset, ``s_axis_syn_tready`` and
-``m_axis_cor_tvalid`` are low. While the ring is in reset,
-``ring_out_valid`` is low. The node frames and executes from the third
+``ring_clk`` periods. From the second ``core_clk`` edge at which
+``core_rst_n`` is low, ``s_axis_syn_tready`` and ``m_axis_cor_tvalid`` are
+low, and they stay low until the core is out of reset. A beat transferred
+at the first such edge is lost with the reset. ``ring_out_valid`` is low
+from the second ``ring_clk`` edge at which ``ring_rst_n`` is low until the
+ring node is out of reset. The node frames and executes from the third
 ``ring_clk`` edge after ``ring_rst_n`` rises.
 
 The ring node sees the end of a core reset through its own synchronizer,

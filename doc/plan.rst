@@ -460,9 +460,14 @@ detector store each sit behind a unit gate. Every gate's test input is
 ``scan_en``.
 
 ``ring_clk`` (10 ns) clocks the ring node, asynchronous to ``core_clk``.
-Each reset is synchronized into both domains by a two-flop synchronizer.
-Every flop has a synchronous reset or none, because ASAP7's scan flops have
-no asynchronous reset.
+Each reset is synchronized into both domains by a two-flop synchronizer,
+and the syndrome intake has a core-domain synchronizer of its own. Every
+flop has a synchronous reset or none, because ASAP7's scan flops have no
+asynchronous reset. A register cleared by a synchronizer's output clears
+one edge after the synchronizer, so ``s_axis_syn_tready``,
+``m_axis_cor_tvalid`` and ``ring_out_valid`` are each the AND of their
+register and the synchronized reset of the logic behind them, and fall at
+the second edge of a reset (interface, Resets).
 
 Scan
 ----
