@@ -201,13 +201,16 @@ The constraints load every output with 6 fF, which stands for one
 register input and about 30 um of wire, and drive every input, the clocks
 included, from a ``BUFx4_ASAP7_75t_R``. The scan ports get 40% of the
 period, since the test controller sits beside the west edge. In shift mode
-both clocks run at 10 ns.
+both clocks are one 10 ns tester clock, in phase, as the scan steps below
+ask, so chain 0's two crossings between them, through its lockup latches,
+are timed for setup and hold with both clock trees.
 
 The two resets are asynchronous inputs. Each reaches only two-flop
 synchronizers, so it is bounded like a crossing, at most 941 ps (10 ns in
 shift) from the clock's source edge to the synchronizers, with no hold
 check. The crossings between ``core_clk`` and ``ring_clk`` inside the
-cluster are toggle handshakes with held data, bounded the same way.
+cluster are toggle handshakes with held data, bounded the same way in both
+modes.
 ``scan_en`` is held at 0 in mission mode and at 1 in shift mode.
 
 Reference of the budgets
@@ -271,7 +274,8 @@ Lockup latches add no shift cycle. To shift, follow these steps:
    ``scan_en`` on its test input, so every gate is open while it is high.
 3. Run ``core_clk`` and ``ring_clk`` from one clock at the shift period of
    10 ns, in phase. Chain 0 crosses between the two clocks only through
-   its lockup latches, and the shift simulation runs both clocks in phase.
+   its lockup latches. The shift mode's constraints time both crossings so,
+   and the shift simulation runs both clocks in phase.
 4. Change ``scan_in`` after each falling edge. Each rising edge shifts
    every chain by one place.
 5. Read ``scan_out`` before each rising edge. The bit sent into chain k

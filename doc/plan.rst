@@ -481,8 +481,10 @@ clock, and the other half, to ``scan_out[k]``. The ring clock's flops head
 chain 0, with a lockup latch before the core clock's. Each lockup latch is
 open while its clock is low, so it holds the launching flop's bit for half
 a period across the skew between the top's clock and a partition's gated
-clock. ASAP7's scan flops shift through QN, so a chain inverts at every
-stage. The RTL ties the scan outputs low; after stitching each follows the
+clock. In shift both clock pins take one tester clock, in phase, and the
+shift mode's constraints say so, so chain 0's hops between the ring and
+core clocks are timed for setup and hold like any other. ASAP7's scan
+flops shift through QN, so a chain inverts at every stage. The RTL ties the scan outputs low; after stitching each follows the
 last flop of its chain, which has no reset, so it is unknown until the
 first shift.
 

@@ -117,7 +117,7 @@ reason = "held by the core side from before the acknowledge toggle; the bridge t
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset input reaches only two-flop synchronizers, one in each domain"
+reason = "each reset input reaches only two-flop synchronizers: core_rst_n the reset controller's two, u_reset_ctrl.u_core_in_core and u_reset_ctrl.u_core_in_ring, and the syndrome intake's u_syn_intake.u_rst_sync in the core domain; ring_rst_n the reset controller's u_reset_ctrl.u_ring_in_ring and u_reset_ctrl.u_ring_in_core"
 
 # The rotation's select is a strap, tied to Z in four partitions
 [[mutants.keep]]

@@ -78,9 +78,11 @@ set_output_delay {*}$core_outside -max [expr {0.40 * 941}] [get_ports {scan_out[
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and only ever reach two-flop
-# synchronizers in each domain, so they are bounded like a crossing and get
-# no hold check. The bound ignores clock latency at the capture end, so the
+# Both resets are asserted asynchronously and reach only two-flop
+# synchronizers: core_rst_n the reset controller's in each domain and the
+# syndrome intake's own in the core domain, ring_rst_n the reset
+# controller's in each domain. They are bounded like a crossing and get no
+# hold check. The bound ignores clock latency at the capture end, so the
 # input delay is counted from the clock's source edge, not from the mean
 # register arrival.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]

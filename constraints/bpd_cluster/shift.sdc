@@ -1,14 +1,15 @@
 # bpd_cluster scan shift mode
 
-# Core clock, at the shift rate
-create_clock -name core_clk -period 10000 [get_ports core_clk]
-set_clock_uncertainty -setup 28 [get_clocks core_clk]
-set_clock_uncertainty -hold 8 [get_clocks core_clk]
-
-# Register ring clock, at the shift rate
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-set_clock_uncertainty -setup 28 [get_clocks ring_clk]
-set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+# Tester clock at both clock pins
+# The tester drives core_clk and ring_clk from one 10 ns clock, in phase.
+# Each pin keeps a clock of its own name so that its port budgets count from
+# its own tree, but both have the same period and edges and no exception
+# lies between them, so every path from one to the other, chain 0's two
+# lockup-latch hops included, is timed for setup and hold with both trees.
+create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
+set_clock_uncertainty -setup 28 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk ring_clk}]
 
 # Hold every chain in shift. The clock gates take scan_en on their test input,
 # so every gate is open in this mode.
@@ -36,17 +37,21 @@ set_timing_derate -late 1.05 -net_delay
 set_max_transition 200 [current_design]
 set_max_fanout 32 [current_design]
 
-# Clock crossings
-# core_clk and ring_clk stay asynchronous in shift. Every functional
-# crossing is a toggle handshake whose data are held until the toggle has
-# passed a two-flop synchronizer, so each path needs only to arrive within
-# one shift period; hold is not checked across the domains. Chain 0 passes
-# between the clocks only through lockup latches, and the scan shift
-# simulation shifts through it with both clocks in phase.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Register ring handshake
+# The handshake crosses between the clocks from the registers below, as in
+# mission mode. In shift every scan flop loads its scan input and the
+# synchronizers that take the toggles are off the chains, so none of these
+# paths carries a chain bit: the scan shift simulation starts every flop
+# unknown, with both clocks from one source, and needs every bit that leaves
+# each chain to be known and right. These paths keep mission mode's bound of
+# one period without hold, while the chain's own crossings, which start at
+# the lockup latches, are timed in full.
+set handshake_from_ring [get_cells {u_ring_node.access_* u_ring_bridge.request_toggle*}]
+set handshake_from_core [get_cells {u_ring_bridge.response_data* u_ring_bridge.acknowledge_toggle*}]
+set_max_delay 10000 -ignore_clock_latency -from $handshake_from_ring -to [get_clocks core_clk]
+set_false_path -hold -from $handshake_from_ring -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from $handshake_from_core -to [get_clocks ring_clk]
+set_false_path -hold -from $handshake_from_core -to [get_clocks ring_clk]
 
 # Port budgets
 # Budgets count from the mean clock arrival at the registers.
@@ -81,9 +86,11 @@ set_output_delay {*}$core_outside -max [expr {0.40 * 10000}] [get_ports {scan_ou
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # Asynchronous resets
-# Both resets are asserted asynchronously and only ever reach two-flop
-# synchronizers in each domain, so they are bounded like a crossing and get
-# no hold check. The bound ignores clock latency at the capture end, so the
+# Both resets are asserted asynchronously and reach only two-flop
+# synchronizers: core_rst_n the reset controller's in each domain and the
+# syndrome intake's own in the core domain, ring_rst_n the reset
+# controller's in each domain. They are bounded like a crossing and get no
+# hold check. The bound ignores clock latency at the capture end, so the
 # input delay is counted from the clock's source edge, not from the mean
 # register arrival.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
