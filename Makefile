@@ -41,6 +41,7 @@ include flow.mk
 include views.mk
 include eco.mk
 include spares.mk
+include metal.mk
 
 # Function checks of one level, as CI runs them
 function: $(foreach level,$(LEVELS),function-$(level))
