@@ -42,6 +42,7 @@ include views.mk
 include eco.mk
 include spares.mk
 include metal.mk
+include ports.mk
 
 # Function checks of one level, as CI runs them
 function: $(foreach level,$(LEVELS),function-$(level))
@@ -148,7 +149,8 @@ mutant-proofs:
 
 # Whole sign-off
 # Rebuilds both levels to GDS with their views and pictures, release 1.2's
-# ECO on them and release 1.3's spares on that, runs the sign-off command on
+# ECO on them, release 1.3's spares on that and release 1.4's new run of the
+# cluster round release 1.3's partition, runs the sign-off command on
 # each configuration and then the own checks of every release. It fails
 # unless every configuration gives SIGNOFF PASS and every own check passes;
 # an open item counts as a miss. Steps overlap where their inputs allow: the
@@ -164,11 +166,12 @@ SIGNOFF_FLAGS ?=
 RELEASE_1_1 ?= 1
 SIGNOFF_STEPS_DIR := build/signoff_steps
 OWN_CHECKS := gatesim flat-timing layout-targets grid-vias power-ratio-bpd_partition power-ratio-bpd_cluster ir-sum
-ALL_SIGNOFF_CONFIGS := $(LEVELS) $(ECO_LEVELS) $(SPR_LEVELS)
-SIGNOFF_CONFIGS := $(if $(filter 1,$(RELEASE_1_1)),$(LEVELS)) $(ECO_LEVELS) $(SPR_LEVELS)
+ALL_SIGNOFF_CONFIGS := $(LEVELS) $(ECO_LEVELS) $(SPR_LEVELS) $(PRT_LEVELS)
+SIGNOFF_CONFIGS := $(if $(filter 1,$(RELEASE_1_1)),$(LEVELS)) $(ECO_LEVELS) $(SPR_LEVELS) $(PRT_LEVELS)
 SIGNOFF_STEPS := $(foreach config,$(filter %partition %partition_eco %partition_spares,$(SIGNOFF_CONFIGS)),signoff-$(config)) \
-	$(foreach config,$(filter %cluster %cluster_eco %cluster_spares,$(SIGNOFF_CONFIGS)),signoff-$(config)) \
-	eco-power-config spares-power-config $(if $(filter 1,$(RELEASE_1_1)),$(OWN_CHECKS)) $(ECO_OWN_CHECKS) $(SPR_OWN_CHECKS)
+	$(foreach config,$(filter %cluster %cluster_eco %cluster_spares %cluster_ports,$(SIGNOFF_CONFIGS)),signoff-$(config)) \
+	eco-power-config spares-power-config $(if $(filter 1,$(RELEASE_1_1)),$(OWN_CHECKS)) $(ECO_OWN_CHECKS) $(SPR_OWN_CHECKS) \
+	$(PRT_OWN_CHECKS)
 
 .PHONY: $(addprefix step-,$(SIGNOFF_STEPS) $(addprefix signoff-,$(ALL_SIGNOFF_CONFIGS))) signoff-layouts
 
@@ -195,8 +198,9 @@ signoff-layouts-bpd_partition_eco: eco-partition eco-views $(ECO_PART)/final/bpd
 signoff-layouts-eco: eco-layouts
 signoff-layouts-bpd_partition_spares: spares-partition spares-views $(SPR_PART)/final/bpd_partition.png
 signoff-layouts-spares: spares-layouts
+signoff-layouts-ports: ports-layouts
 .PHONY: signoff-layouts-bpd_partition signoff-layouts-bpd_cluster signoff-layouts-bpd_partition_eco signoff-layouts-eco
-.PHONY: signoff-layouts-bpd_partition_spares signoff-layouts-spares
+.PHONY: signoff-layouts-bpd_partition_spares signoff-layouts-spares signoff-layouts-ports
 
 # Step order
 # Each cluster follows its own partition, whose power the ECO's and the
@@ -218,6 +222,10 @@ step-signoff-bpd_cluster_spares: step-spares-power-config signoff-layouts-spares
 $(addprefix step-,$(filter-out spares-ir-sum,$(SPR_OWN_CHECKS))): signoff-layouts-spares
 step-spares-ir-sum: step-signoff-bpd_partition_spares step-signoff-bpd_cluster_spares
 
+step-signoff-bpd_cluster_ports: step-spares-power-config signoff-layouts-ports
+$(addprefix step-,$(filter-out ports-ir-sum,$(PRT_OWN_CHECKS))): signoff-layouts-ports
+step-ports-ir-sum: step-signoff-bpd_partition_spares step-signoff-bpd_cluster_ports
+
 # A level's sign-off passes only with the verdict SIGNOFF PASS
 $(addprefix step-signoff-,$(ALL_SIGNOFF_CONFIGS)): step-signoff-%:
 	@start=$$(date +%s); echo "signoff: $* started"; \
@@ -227,7 +235,7 @@ $(addprefix step-signoff-,$(ALL_SIGNOFF_CONFIGS)): step-signoff-%:
 	echo "signoff: $* $$result in $$seconds s"; tail -n 3 $(SIGNOFF_STEPS_DIR)/signoff-$*.log | sed 's/^/    /'; \
 	[ $$result = pass ]
 
-$(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS) spares-power-config $(SPR_OWN_CHECKS)): step-%:
+$(addprefix step-,$(OWN_CHECKS) eco-power-config $(ECO_OWN_CHECKS) spares-power-config $(SPR_OWN_CHECKS) $(PRT_OWN_CHECKS)): step-%:
 	@start=$$(date +%s); echo "signoff: own check $* started"; \
 	if $(MAKE) --no-print-directory $* > $(SIGNOFF_STEPS_DIR)/$*.log 2>&1; then result=pass; else result=FAIL; fi; \
 	seconds=$$(($$(date +%s) - start)); echo "$$result $$seconds" > $(SIGNOFF_STEPS_DIR)/$*.result; \
@@ -257,6 +265,7 @@ release:
 # for its partition.
 $(foreach level,bpd_cluster bpd_cluster_eco bpd_cluster_spares,$(eval release-$(level): | \
 	$(filter release-$(subst cluster,partition,$(level)),$(addprefix release-,$(RELEASE_CONFIGS)))))
+release-bpd_cluster_ports: | $(filter release-bpd_partition_spares,$(addprefix release-,$(RELEASE_CONFIGS)))
 
 $(addprefix release-,$(ALL_SIGNOFF_CONFIGS)): release-%:
 	@start=$$(date +%s); echo "release: $* started"; \
@@ -269,7 +278,7 @@ $(addprefix release-,$(ALL_SIGNOFF_CONFIGS)): release-%:
 # its placement, and are not run if it failed.
 CI_LOGS := build/ci
 CI_JOBS ?= 6
-CI_STEPS := tools-check model cases-check $(foreach level,$(LEVELS) $(ECO_LEVELS),function-$(level)) \
+CI_STEPS := tools-check model cases-check $(foreach level,$(LEVELS) $(ECO_LEVELS) $(PRT_LEVELS),function-$(level)) \
 	place-bpd_partition place-bpd_cluster equiv-bpd_partition early-bpd_partition early-bpd_cluster check-floorplan
 
 ci:

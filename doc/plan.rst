@@ -558,8 +558,8 @@ script finds the groups, their kinds and places by name.
 
 The count is about 1% of a level's placed cells, filler and taps left out.
 Release 1.2's partition has 48,020 such cells, so 480 spares are wanted,
-and 44 groups give 484 (1.01%). The top's own logic has 24,568 cells, so
-245 are wanted, and 22 groups give 242 (0.99%).
+and 44 groups give 484 (1.01%). The top's own logic has 23,624 cells in
+release 1.4's run, so 236 are wanted, and 22 groups give 242 (1.02%).
 
 Every register of the partition must lie within 25 um of a group's flop.
 With 44 groups in the 20,017 um2 partition, there is one group for each
@@ -575,8 +575,9 @@ of as many register clusters leave the farthest register about 26 um from a
 group. A fix that needs two groups finds a second one within about 40 um
 in the partition.
 
-The groups are placed in the free sites of release 1.2's routed rows, where
-filler stood. Each cell goes to the free site nearest its group's centre,
+The groups are placed in the free sites of a routed layout's rows, where
+filler stood: the partition's in release 1.2's, the top's in those of the
+new run of release 1.4. Each cell goes to the free site nearest its group's centre,
 within a box of at most 6 um on each side of it (the largest group is
 about 3 um across). Filler is removed only under the new cells and placed
 again around them after routing. No released cell moves or changes.
