@@ -221,3 +221,16 @@ ifneq ($(PRT_IR_REPORTS),$(PRT)/ir_sum)
 	cp $(PRT_IR_REPORTS)/bpd_cluster_ports/report.json $(PRT)/ir_sum/bpd_cluster_ports/
 	cp $(PRT_IR_REPORTS)/bpd_cluster_ports/ir/*.log $(PRT)/ir_sum/bpd_cluster_ports/ir/
 endif
+
+# The long ROUNDS bench on the mended RTL and on its counter mutant
+.PHONY: rounds-bench-ports
+rounds-bench-ports: $(PRT_SRC)/stamp
+	BENCH_SIM="$(BENCH_SIM)" $(PYTHON) scripts/rounds_bench.py --design bpd_cluster_ports --sources $(PRT_SRC) \
+	  --out $(PRT)/rounds_bench
+
+# The documents' copies of the final cluster and of its spares, scaled down
+# to 64 colours
+.PHONY: ports-doc-pictures
+ports-doc-pictures: ports-pictures
+	convert $(PRT_TOP)/final/bpd_cluster.png -resize 1600x -colors 64 doc/images/bpd_cluster_ports_final.png
+	convert $(PRT_TOP)/final/bpd_cluster_spares.png -resize 1600x -colors 64 doc/images/bpd_cluster_ports_spares.png

@@ -2,8 +2,9 @@
 
 .PHONY: views views-bpd_cluster views-check
 
-# Release 1.1's views, release 1.2's from the ECO'd layouts and release 1.3's from the spared ones
-views: views-bpd_partition views-bpd_cluster views-eco views-spares
+# Release 1.1's views, release 1.2's from the ECO'd layouts, release 1.3's from
+# the spared ones and release 1.4's cluster from its new run
+views: views-bpd_partition views-bpd_cluster views-eco views-spares views-ports
 
 # Views of the final cluster, one corner in each session
 # The sessions take VIEWS_THREADS in place of THREADS, which every stage's
