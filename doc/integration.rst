@@ -11,8 +11,9 @@ interface, and the design in the Foamflower-BPD specification.
 
 Measured figures name the run that gave them. Pin places are those of the
 current floorplan script. The other layout figures are from the clean
-sign-off run R6 of commit 61d3ae4, whose layout release 1.1 signs off, and
-its views run V2.
+sign-off run R6 of commit 61d3ae4, whose top layout releases 1.1 to 1.3
+share, and its views run V2, or, where they name it, from run R10 of
+commit 58aa67a, which signs off release 1.4's new layout of the top.
 
 Outline
 -------
@@ -148,9 +149,11 @@ stopped while the cluster is idle. The constraints allow 28 ps of setup and
 cells and wires. Your clock's jitter and the skew at the cluster's pin must
 fit in that uncertainty.
 
-Inside the cluster, ``core_clk`` reaches the top's registers 909.7 to
-970.2 ps after the pin at SS and 501.3 to 531.8 ps at FF, and
-``ring_clk`` 216.5 to 226.3 ps at SS and 124.5 to 130.3 ps at FF (run R6).
+Inside release 1.4's cluster, ``core_clk`` reaches the top's registers
+916.9 to 964.3 ps after the pin at SS and 503.0 to 532.1 ps at FF, and
+``ring_clk`` 181.4 to 192.6 ps at SS and 102.9 to 107.3 ps at FF (run
+R10; in releases 1.1 to 1.3, 909.7 to 970.2, 501.3 to 531.8, 216.5 to
+226.3 and 124.5 to 130.3 ps, run R6).
 
 =================  ====================================  =========================
 reset              minimum low time                      at the specified clocks
@@ -246,25 +249,26 @@ partition's lockup latches are clocked by its gated clock. Chain 0 also
 carries the ring clock's 145 registers after its first core register,
 between two more lockup latches. Each lockup latch is open while its clock
 is low, so it holds the bit for half a period across the skew between the
-two clocks. The partition's seven chains hold 1,243 or 1,244 flops each.
+two clocks. Release 1.3's partition's seven chains hold 1,243 to 1,270
+flops each.
 
 Every scan flop shifts through its inverting output, so a chain can invert
-what it carries. The table gives each chain's length in shift cycles as run
-R6 stitched and simulated it. A new placement changes
-the lengths, and a new repair can change the inversion. Take them from the scan shift
-simulation of the build you receive.
+what it carries. The table gives each chain's length in shift cycles as
+release 1.4's run stitched it and run R10 simulated it. A new placement
+changes the lengths, and a new repair can change the inversion. Take them
+from the scan shift simulation of the build you receive.
 
 =====  ==============  =============  =================  ==========
 chain  shift cycles    top registers  lockup latches     inverting
 =====  ==============  =============  =================  ==========
-0      9,369           663            4                  yes
-1      9,441           735            2                  yes
-2      9,421           715            2                  yes
-3      9,770           1,064          2                  no
-4      8,960           254            2                  no
-5      9,489           783            2                  yes
-6      9,249           543            2                  yes
-7      9,272           566            2                  no
+0      9,649           911            4                  yes
+1      9,370           632            2                  no
+2      9,578           840            2                  no
+3      9,778           1,040          2                  no
+4      8,848           110            2                  no
+5      9,358           620            2                  no
+6      9,396           658            2                  no
+7      9,250           512            2                  no
 =====  ==============  =============  =================  ==========
 
 Lockup latches add no shift cycle. To shift, follow these steps:
@@ -280,8 +284,8 @@ Lockup latches add no shift cycle. To shift, follow these steps:
    every chain by one place.
 5. Read ``scan_out`` before each rising edge. The bit sent into chain k
    appears at ``scan_out[k]`` after the chain's number of shift cycles,
-   inverted on an inverting chain. Loading every chain took 9,770 cycles
-   in run R6.
+   inverted on an inverting chain. Loading every chain took 9,778 cycles
+   in run R10.
 
 ``scan_out`` follows the last flop of its chain, which has no reset, so it
 is unknown until the first shift. The scan shift simulation
@@ -466,6 +470,28 @@ model, netlist, SPEF and GDS from the new set. Timing and power equal
 release 1.2's to within 0.01 ps and 0.01%; the spares leak about 0.4 uW in
 all (``doc/power_ir.rst``).
 
+Release 1.4
+-----------
+
+Release 1.4 gates ``s_axis_syn_tready``, ``m_axis_cor_tvalid`` and
+``ring_out_valid`` with the synchronized reset of the logic behind each,
+so each is low from the second edge at which its reset pin is low
+(Foamflower-BPD interface, Resets), and its shift-mode SDC gives both
+clocks as one tester clock (Port timing). The partition is release 1.3's.
+The cluster is laid out again from the mended RTL by release 1.1's
+scripts, and its 22 spare groups are placed again in the new layout's
+rows, since the mend missed the budget of ``s_axis_syn_tready`` when made
+in metal on release 1.3's spares. The outline, ports, pins and pin order
+are release 1.3's; every cell of the top's own logic may have moved.
+Release 1.4's views are the partition's of release 1.3, under
+``build/spares/bpd_partition/views/``, and the cluster's, under
+``build/ports/bpd_cluster/views/``, with the same names as release 1.1's.
+The cluster's LEF is release 1.3's, byte for byte (run V6), so a chip
+floorplan made for release 1.3 takes release 1.4 as it is, but you must
+take every timing model, netlist, SPEF and GDS of the cluster from the new
+set. In run V6 the cluster's models lay within 7.2 ps of the layout at
+every port.
+
 Known limitations
 -----------------
 
@@ -485,7 +511,8 @@ Known limitations
   and show as 0.0 ps of setup slack at the top. The worst setup slack of
   paths into flops is +13.0 ps.
 - The scan shift simulation runs without timing, and no capture pattern
-  has been run. Shift timing rests on the sign-off's shift mode. The top's
+  has been run. Shift timing rests on the sign-off's shift mode, which
+  times chain 0's two hops between the clocks for setup and hold. The top's
   chains are unequal (8,960 to 9,770 cycles in run R6), because the
   top's registers go to the nearest partition's chain.
 - A ring access completes within the specified 20 ``core_clk`` cycles plus

@@ -37,6 +37,12 @@ Design
 - Adding the spares is not a metal-only change itself: the groups take the
   base layers where filler stood, so release 1.3 needs a full mask set.
   Only later changes that use the spares can keep the base layers.
+- The top's spare groups stand among the top's own logic, so a fix on a
+  path that spans the top may not meet timing in metal alone. Release
+  1.4's port mend did not: the intake's reset synchronizer stood about
+  390 um from ``s_axis_syn_tready``, and the gated port missed its budget
+  by 278.9 ps. Release 1.4 therefore lays the top out again, and its top
+  needs a full mask set; the partition's masks are release 1.3's.
 
 Verification
 ------------
@@ -57,6 +63,12 @@ Verification
   wires, pins and outline are held by ``make eco-cluster-layout``, which
   requires the two DEFs to be equal byte for byte.
 
+- The port checks at reset entry (cluster bench, ``resets``) drop each
+  reset at one phase between two clock edges and in one traffic state: a
+  syndrome beat in the middle of a packet offered to a ready intake with a
+  correction beat held at the output, and a frame passing the ring node.
+  Other phases and states at reset entry rest on the RTL's gating, not on
+  a test.
 - The cluster bench checks the merger's order when requests meet, with one
   test (``test_merger_order`` in ``+test=basic``) in which partition 7 and
   partitions below the last one served request in the same cycle. Other
@@ -112,7 +124,9 @@ Verification
   SOLUTIONS and LEG_LENGTH, are not tested by their effect.
 - Scan is held at 0 in every bench run. The scan shift simulation shifts
   every chain of both final netlists without timing; shift timing rests on
-  sign-off's shift mode, and no capture pattern is run.
+  sign-off's shift mode, which times chain 0's two hops between the ring
+  and core clocks for setup and hold as one tester clock, and no capture
+  pattern is run.
 - After stitching, each scan output follows the last flop of its chain,
   which has no reset, so it is unknown until the first shift; the reset
   simulation reports this and does not fail on it.
