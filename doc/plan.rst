@@ -559,7 +559,7 @@ script finds the groups, their kinds and places by name.
 The count is about 1% of a level's placed cells, filler and taps left out.
 Release 1.2's partition has 48,020 such cells, so 480 spares are wanted,
 and 44 groups give 484 (1.01%). The top's own logic has 23,624 cells in
-release 1.4's run, so 236 are wanted, and 22 groups give 242 (1.02%).
+release 1.4's run (R10), so 236 are wanted, and 22 groups give 242 (1.02%).
 
 Every register of the partition must lie within 25 um of a group's flop.
 With 44 groups in the 20,017 um2 partition, there is one group for each

@@ -597,3 +597,91 @@ SIGNOFF_FLAGS=--record``), and it is not edited by hand.
      - 
      - 
      - ``2026-12-25-release-1-3-spares.rst``
+   * - C21
+     - d3585f3
+     - bpd_cluster
+     - the ports' reset mend in metal on release 1.3's top spares (``make metal-try``), routed and timed on extracted wires
+     - -278.9 (``s_axis_syn_tready``)
+     - 
+     - +12.0
+     - 
+     - 0 (router)
+     - 5 spare cells rewired, 15 nets routed again, no cell moved; not kept
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - B2
+     - 58aa67a
+     - bpd_cluster
+     - bench ``+test=resets`` in the simulator on release 1.4's bench, with release 1.2's RTL files and with release 1.4's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.2's RTL: BENCH FAIL 3 errors; release 1.4's: BENCH PASS
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - C22
+     - 58aa67a
+     - bpd_cluster
+     - release 1.4's new run to GDS with spares on the development build, and a sign-off try of its logic, layout and timing groups: 18 passed
+     - -0.0 (latch)
+     - 0
+     - +14.6
+     - 0
+     - 0 (router)
+     - 15,424 cells synthesized; 242 spare cells in 22 groups
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - RB4
+     - c73b4c0
+     - bpd_cluster
+     - the long ROUNDS bench on release 1.4's RTL (``make rounds-bench-ports``): the RTL passes (6,896 s), the counter mutant fails (6,812 s)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - R10
+     - 58aa67a
+     - all seven
+     - clean make signoff with --record (19,180 s, runs beside it): bpd_partition PASS (27 checks), bpd_cluster PASS (28), bpd_partition_eco PASS (28), bpd_cluster_eco PASS (29), bpd_partition_spares PASS (28), bpd_cluster_spares PASS (29), bpd_cluster_ports PASS (29); lock not applicable in the clone; every own check passed (30 of 30)
+     - +43.0 / 0.0 (latch), all four releases
+     - 0
+     - +10.0 / +11.7 (releases 1.1 to 1.3), +14.6 (release 1.4's cluster)
+     - 0
+     - 0 (router and sign-off drc)
+     - release 1.4's top: 23,858 placed cells, drop summed 1.92% / 1.76%; chain 0's hops at least 3.925 ns setup and 4.377 ns hold
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - V6
+     - 58aa67a
+     - both
+     - the four releases' views written and read back on R10's build (379 s): 56 sessions PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release 1.4's cluster model within 7.2 ps of the layout at every port; its LEF equals release 1.3's
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - CI6
+     - c73b4c0
+     - both
+     - .ci/run on a fresh clone, empty HOME, beside R10: 13 of 14 steps pass in 3,414 s; equiv-bpd_partition ran out of its 900 s budget (no answer) on the loaded machine
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-release-1-4-ports.rst``
+   * - CI7
+     - b41222f
+     - both
+     - .ci/run on a fresh clone, empty HOME, after R10, with RL6 beside it from 15:42 UTC: 14 of 14 steps pass in 2,004 s
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``2026-12-26-release-1-4-ports.rst``

@@ -3,7 +3,7 @@ bpd_cluster,bench_window_cycles,2175
 bpd_cluster,cell_area_um2,3889.78
 bpd_cluster,core_area_um2,132557
 bpd_cluster,die_area_um2,261705
-bpd_cluster,excepted_endpoints,392
+bpd_cluster,excepted_endpoints,380
 bpd_cluster,exceptions,14
 bpd_cluster,hold_slack_ns,0.011695
 bpd_cluster,max_delays_ns,10.941
@@ -17,7 +17,7 @@ bpd_cluster_eco,bench_window_cycles,2175
 bpd_cluster_eco,cell_area_um2,3889.78
 bpd_cluster_eco,core_area_um2,132557
 bpd_cluster_eco,die_area_um2,261705
-bpd_cluster_eco,excepted_endpoints,392
+bpd_cluster_eco,excepted_endpoints,380
 bpd_cluster_eco,exceptions,14
 bpd_cluster_eco,hold_slack_ns,0.011695
 bpd_cluster_eco,max_delays_ns,10.941
@@ -27,11 +27,25 @@ bpd_cluster_eco,setup_slack_ns,0
 bpd_cluster_eco,synth_cells,15418
 bpd_cluster_eco,timed_endpoints,24644
 bpd_cluster_eco,wire_length_um,317056
+bpd_cluster_ports,bench_window_cycles,2175
+bpd_cluster_ports,cell_area_um2,3839.72
+bpd_cluster_ports,core_area_um2,132557
+bpd_cluster_ports,die_area_um2,261705
+bpd_cluster_ports,excepted_endpoints,380
+bpd_cluster_ports,exceptions,14
+bpd_cluster_ports,hold_slack_ns,0.014598
+bpd_cluster_ports,max_delays_ns,10.941
+bpd_cluster_ports,period_ns,0.941
+bpd_cluster_ports,power_mw,552.438
+bpd_cluster_ports,setup_slack_ns,0
+bpd_cluster_ports,synth_cells,15416
+bpd_cluster_ports,timed_endpoints,24644
+bpd_cluster_ports,wire_length_um,319544
 bpd_cluster_spares,bench_window_cycles,2175
 bpd_cluster_spares,cell_area_um2,3914.48
 bpd_cluster_spares,core_area_um2,132557
 bpd_cluster_spares,die_area_um2,261705
-bpd_cluster_spares,excepted_endpoints,392
+bpd_cluster_spares,excepted_endpoints,380
 bpd_cluster_spares,exceptions,14
 bpd_cluster_spares,hold_slack_ns,0.011694
 bpd_cluster_spares,max_delays_ns,10.941

@@ -8,45 +8,68 @@ syndrome rounds. The top, `bpd_cluster`, distributes syndromes from a 64-bit
 AXI4-Stream input, merges corrections onto a 64-bit AXI4-Stream output,
 holds the register-ring node and gates each partition's clock.
 
-![final cluster layout](doc/images/bpd_cluster_final.png)
+![final cluster layout](doc/images/bpd_cluster_ports_final.png)
 
-*The final cluster layout of run R6, drawn from its DEF by
-`flow/common/picture.tcl` (`make build/bpd_cluster/final/bpd_cluster.png`);
-the partition's is `doc/images/bpd_partition_final.png`.*
+*Release 1.4's final cluster layout of run R10, drawn from its DEF by
+`flow/common/picture.tcl` (`make ports-doc-pictures`); release 1.1's is
+`doc/images/bpd_cluster_final.png` (run R6) and the partition's
+`doc/images/bpd_partition_final.png`.*
 
-**Status: release 1.3, from commit 29cf61b.** Release 1.3 is release 1.2
-with spare groups at both levels, the base on which a later fix can be
-made in the metal layers alone. 44 groups of eleven cells stand in each
-partition and 22 in the top's own rows, about 1% of each level's placed
-cells, every partition register within 15.4 um and every top register
-within 25.7 um of a spare flop (Foamflower-BPD specification, Floorplan,
-Spare cells). They are added by a scripted stage on release 1.2's final
-databases (`spares.mk`, `flow/*/spares*.tcl`), which moves or changes no
-released cell. One `make signoff` from a fresh clone of commit 29cf61b,
-with `build/` linked to an empty folder, run R9 (8,157 s at 8 threads),
-rebuilt releases 1.1, 1.2 and 1.3 to GDS and gave SIGNOFF PASS for all six
-configurations, three at a time: release 1.1's partition (28 checks) and
-cluster (29), release 1.2's (29, 30) and release 1.3's `bpd_partition_spares`
-(29) and `bpd_cluster_spares` (30), and all 24 own checks of the three
-releases passed. The sign-off command's release bars on the spares'
-configurations, run RL5 on R9's build, passed (partition 31 checks,
-cluster 32), each planted fault of the own checks turning its check from
-pass to fail (5 and 8 faults). Release 1.3's hand-off set is
-`build/spares/bpd_partition/views/` and `build/spares/bpd_cluster/views/`
-(`doc/integration.rst`); `make views` built it on the same build and each
-view was read back (run V5). Commits after 29cf61b change only the
-records, documents, pictures, the picture rule of the top's spares
-(3d91048), the order of `make release` (e4a5c95), and the generated
-figures that R9 wrote. Release 1.3's figures
-are in `runs/2026-12-25-release-1-3-spares.rst`, release 1.2's in
-`runs/2026-12-25-release-1-2-eco.rst`; the table gives release 1.1's from
-R6 unless its row names another run. What is still open is under
-[Open items](#open-items). Release 1.2 (commit 1712020, runs R8, RL4 and
-V4), release 1.1 (commit 61d3ae4, runs R6, RL2 and V2) and release 1.0
-(commit 4771976, runs R5, RL1 and V1) are recorded in `runs/`.
+**Status: release 1.4, from commit 58aa67a.** Release 1.4 mends the
+stream and ring ports at reset entry: `s_axis_syn_tready`,
+`m_axis_cor_tvalid` and `ring_out_valid` are each gated with the
+synchronized reset of the logic behind them, so each is low from the
+second edge at which its reset pin is low (Foamflower-BPD interface,
+Resets). The cluster's shift-mode constraints now give both clocks as one
+10 ns tester clock, so chain 0's two hops between the ring and core clocks
+are timed for setup and hold. The partition is release 1.3's. The cluster
+is a new run of release 1.1's top scripts from the mended RTL, with its 22
+spare groups placed again (`ports.mk`), because the mend, tried first in
+metal on release 1.3's top spares, missed the budget of
+`s_axis_syn_tready` by 278.9 ps; the cluster keeps release 1.3's outline,
+ports and pins. One `make signoff` from a fresh clone of commit 58aa67a,
+with `build/` linked to an empty folder, run R10 (19,180 s at 8
+threads, with other runs beside it), rebuilt releases 1.1 to 1.4 to GDS and gave SIGNOFF PASS for all
+seven configurations, three at a time: release 1.1's partition
+(27 checks) and cluster (28), release 1.2's (28, 29), release 1.3's (28,
+29) and release 1.4's `bpd_cluster_ports` (29), and all 30 own checks of
+the four releases passed. The lock check had nothing to compare in R10's
+clone, which lay apart from the specification's lock; `signoff lock`
+passes in the working checkout. The
+cluster configurations of releases 1.1 to 1.3 were signed off again
+because they share the changed shift-mode SDC. The sign-off command's
+release bars on `bpd_cluster_ports` (run RL6, on R10's build) had not
+ended when this README was written, so they are not claimed. Release 1.4's hand-off set is
+`build/spares/bpd_partition/views/` (release 1.3's partition) and
+`build/ports/bpd_cluster/views/` (`doc/integration.rst`); `make views`
+built every release's set on the same build and each view was read back
+(run V6). Commits after 58aa67a change only the records, documents,
+pictures and their rules, the views target, the tools page and the
+release 1.4 rules of the long ROUNDS bench. Release 1.4's figures are in
+`runs/2026-12-26-release-1-4-ports.rst`; the table gives release 1.4's
+rows first and release 1.1's from R6 unless a row names another run.
+What is still open is under [Open items](#open-items). The metal try's
+scripts (`metal.mk`, `flow/bpd_cluster/metal.tcl`) stay in the tree,
+outside the sign-off and CI, and run from commit d3585f3 on with
+`make metal-try`. Release 1.3 (commit 29cf61b, runs R9, RL5 and V5),
+release 1.2 (commit 1712020, runs R8, RL4 and V4), release 1.1 (commit
+61d3ae4, runs R6, RL2 and V2) and release 1.0 (commit 4771976, runs R5,
+RL1 and V1) are recorded in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| ports at reset entry (release 1.4) | `s_axis_syn_tready` and `m_axis_cor_tvalid` low from the second `core_clk` edge with `core_rst_n` low, `ring_out_valid` from the second `ring_clk` edge with `ring_rst_n` low | the cluster bench's `resets` test samples the ports ahead of E2 to E42 and R2 to R4 and passes; with release 1.2's RTL it fails with 3 errors | R10, B2 |
+| chain 0's hops in shift mode (release 1.4) | setup and hold met at SS and FF, both clocks one tester clock | ring to core: setup 5.219 ns, hold 4.377 ns; core to ring: setup 3.925 ns, hold 5.444 ns (worst of SS and FF) | R10 |
+| core clock, release 1.4's cluster | 941 ps | setup 0.0 ps (lockup latch borrowing), hold +14.6 ps (FF); the three mended ports +156.4, +200.8 and +5,072.8 ps at SS | R10 |
+| release 1.4's cluster against release 1.3's | the same outline, ports, pins and pin order | frozen check passes (outline, ports, pins and pin order kept); 2,513 cells added, 3,457 removed, 21,335 moved inside | R10 |
+| flat timing, release 1.4 | no negative slack on any path, ports included | pass at SS and FF in both modes; setup +15.1 ps into flops, +34.8 ps into macro pins, +64.3 ps into ports at SS; hold +10.3 ps at FF; the chain output latches borrow 27.1 to 72.7 ps in mission mode | R10 |
+| standard-cell power, release 1.4's cluster | idle at most 15%, typical at most 45% of full load | idle 11.7%, typical 28.3%; sign-off power 552.438 mW at full load | R10 |
+| static IR drop at 1.25 x full load, release 1.4 | at most 3% per rail, summed | 1.92% (VDD) and 1.76% (VSS), from partition 0.58% / 0.54% and cluster 0.96% / 0.87% at full load | R10 |
+| scan shift and reset, release 1.4 | no lost or flipped bit; no unknown control output after reset | pass: 8 top chains of 8,848 to 9,778 cycles; the reset simulation finds the three mended ports low in reset | R10 |
+| spare groups, release 1.4's top | as release 1.3's | 242 cells in 22 groups (1.01% of 23,858 placed cells), farthest register 26.3 um from a spare flop; every group complete, tied and open | R10 |
+| sign-off, release 1.4 | SIGNOFF PASS for the configurations of releases 1.1 to 1.4 in one run | all seven pass (27, 28, 28, 29, 28, 29, 29 checks); all 30 own checks pass | R10 |
+| release bars, release 1.4 | SIGNOFF PASS with `--release` for `bpd_cluster_ports` | not claimed: the run had not ended when this README was written | RL6 |
+| hand-off views, release 1.4 | read back, model within 10 ps of the layout | every release's views written and read back on R10's build, 56 sessions pass; release 1.4's cluster model within 7.2 ps of its layout at every port; its LEF equals release 1.3's | V6 |
 | core clock, SS 0.63 V 100 C | 941 ps | partition: setup +43.0 ps, hold +10.0 ps (FF); cluster: setup 0.0 ps (lockup latch borrowing), hold +11.7 ps (FF) | R6 |
 | cluster setup margin without the lockup latches, SS | no negative slack | flat timing, func: +13.0 ps into flops, +34.8 ps into macro pins, +90.5 ps into ports; shift: +4,750.0, +9,093.8 and +5,167.1 ps; the cluster's sign-off gives its outputs +193.8 ps | R6 |
 | lockup latch borrowing, SS | within each latch's open phase | func: the 8 chain-output latches borrow 22.6 to 76.4 ps, `scan_lockup_in0` 32.9 ps and `scan_lockup_in3` 27.3 ps, of 447.3 to 485.7 ps; the other eight none; shift: none | R6 |
@@ -101,12 +124,12 @@ mean clock arrival of the top's own registers.
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `tests/` | also the long ROUNDS bench, the partition properties of the mutant proofs, and the planted faults of the own checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and final scripts by level, and release 1.3's spares stage (`spares.tcl`, `spares_final.tcl`, driven by `spares.mk`) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and final scripts by level, release 1.3's spares stage (`spares.tcl`, `spares_final.tcl`, driven by `spares.mk`), and the metal try of release 1.4's mend (`metal.tcl`, `metal.mk`); release 1.4's new run of the cluster takes release 1.1's scripts through `ports.mk` |
 | `scripts/` | the own checks: scan shift, reset, flat timing, layout targets, power ratios, summed drop, bump feed points, floorplan check, the ROUNDS bench runner and the mutant proofs |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
 | `signoff/` | sign-off configurations, locked limits, the bump feed points and the pending list |
-| `designs/` | design descriptions read by the sign-off command; the `_eco` ones name release 1.2's patched sources |
-| `eco/` | release 1.2's change to release 1.1's RTL and benches, as a patch that the build applies to a copy (`eco.mk`) |
+| `designs/` | design descriptions read by the sign-off command; the `_eco` ones name release 1.2's patched sources, `_ports` release 1.4's |
+| `eco/` | release 1.2's change to release 1.1's RTL and benches, and release 1.4's to release 1.2's, as patches that the build applies to copies (`eco.mk`, `ports.mk`) |
 | `doc/` | specification, interface, design review, known issues |
 | `runs/` | run table, run records and the recorded sign-off figures |
 
@@ -117,21 +140,26 @@ sign-off command `signoff`, which is the project's sign-off.
 
     make ci              # the continuous-integration checks (the test command)
     make signoff         # both levels to GDS, release 1.2's ECO and release 1.3's spares on
-                         # them, sign-off of the six configurations side by side, then the
-                         # own checks (RELEASE_1_1=0 leaves release 1.1's out)
+                         # them, release 1.4's new run of the cluster, sign-off of the seven
+                         # configurations side by side, then the own checks (RELEASE_1_1=0
+                         # leaves release 1.1's out)
     make release         # the release bars of every configuration, after make signoff
-                         # (RELEASE_CONFIGS="bpd_partition_spares bpd_cluster_spares" for release 1.3's)
-    make views           # the hand-off views of both levels, of releases 1.1, 1.2 and 1.3
+                         # (RELEASE_CONFIGS=bpd_cluster_ports for release 1.4's)
+    make views           # the hand-off views of both levels, of releases 1.1 to 1.4
     make views-check     # each of release 1.1's views read back in a fresh session
     make views-check-eco # each of release 1.2's views read back
     make views-check-spares          # each of release 1.3's views read back
+    make views-check-ports           # each of release 1.4's views read back
     make eco-layouts equiv-eco       # release 1.2's ECO to GDS, and its equivalence with the patched RTL
     make spares-layouts spares-equiv # release 1.3's spares to GDS, and the spared partition's equivalence
     make spares-pictures # the spared partition, and the spares alone at both levels
+    make ports-layouts ports-pictures   # release 1.4's cluster to GDS, and its pictures
+    make metal-try       # the mend tried in metal on release 1.3's cluster (not released)
     make gatesim flat-timing layout-targets grid-vias   # own checks on the final layouts
     make rounds-bench    # the long ROUNDS bench on the RTL and on its mutant (about 1 h)
     make mutant-proofs   # the partition properties behind two mutants (about 30 min)
     make rounds-bench-eco mutant-proofs-eco   # the same two on release 1.2's patched RTL
+    make rounds-bench-ports                   # the long ROUNDS bench on release 1.4's RTL
 
 The test command is `make ci`. Set `THREADS` to pin the thread count of the
 layout tools (8 by default): every layout stage's content stamp includes it,
@@ -141,8 +169,9 @@ and runs repeat exactly only at a fixed count. The own checks take
 
 `make views` writes release 1.1's hand-off set of each level to
 `build/NAME/views/`, release 1.2's, from the ECO'd partition and the
-cluster around it, to `build/eco/NAME/views/`, and release 1.3's, with the
-spare groups, to `build/spares/NAME/views/`. Each set holds
+cluster around it, to `build/eco/NAME/views/`, release 1.3's, with the
+spare groups, to `build/spares/NAME/views/`, and release 1.4's cluster to
+`build/ports/bpd_cluster/views/`, with release 1.3's partition. Each set holds
 the GDS (the cluster's with the eight partition copies), the LEF abstract,
 Liberty models at SS, TT and FF, each written in a session of its own, the
 final netlist, the SPEF of the kit's one extraction corner and the SDC of
@@ -153,22 +182,33 @@ its power and drop.
 
 ## Open items
 
-`signoff/pending` is empty. Release 1.3 closes the sign-off of all six
-configurations of releases 1.1, 1.2 and 1.3 in one run (R9), the spares'
-release bars (run RL5) and their hand-off views (run V5), and the two
-UNSOLVED cases that release 1.2 left untested. CI runs the function checks
-of each distinct RTL once: release 1.3 has release 1.2's RTL and benches,
-so its configurations add no bench run to `make ci`. `.ci/run` on a fresh
-clone of commit e4a5c95, with an empty `HOME`, on an otherwise idle
-machine passed 13 of 13 steps in 1,052 s (run CI5), within the aim of about
-20 minutes; the longest step is the function checks of release 1.2's
-partition (1,051 s). What stays
-open is known and listed, with its reasons, in `doc/known_issues.rst`; the
-main items are:
+`signoff/pending` is empty. Release 1.4 closes the port mend at reset
+entry and the timing of chain 0's hops in shift mode, with the sign-off
+of all seven configurations of releases 1.1 to 1.4 in one run (R10) and
+the views of every release (run V6); the release bars of
+`bpd_cluster_ports` (run RL6) are not yet claimed. CI runs the function checks of each distinct RTL once:
+release 1.1's two configurations, release 1.2's two and release 1.4's
+cluster; release 1.3 has release 1.2's RTL and benches. `.ci/run` on a
+fresh clone of commit b41222f, with an empty `HOME`, passed 14 of 14 steps
+in 2,004 s (run CI7), with the release run RL6 beside it; the longest step
+is the function checks of release 1.2's partition (2,003 s). An earlier
+run beside R10's sign-off (CI6) failed the placed partition's equivalence
+check, which ran out of its 900 s budget on the loaded machine; in CI7 it
+took 44 s. What stays open is known and
+listed, with its reasons, in `doc/known_issues.rst`; the main items are:
 
-- The spares are in place but no metal-only change has used them yet.
-  Adding them took the base layers where filler stood, so release 1.3
-  itself needs a full mask set.
+- No metal-only change has used the spares. Release 1.4's mend, tried in
+  metal on release 1.3's top spares, missed the budget of
+  `s_axis_syn_tready` by 278.9 ps, so release 1.4's cluster is a new
+  layout and needs a full mask set of the top; the partition's masks are
+  release 1.3's. Adding the spares in release 1.3 took the base layers
+  where filler stood, so release 1.3 needed a full mask set as well.
+- R10 ran in a clone where the lock check had nothing to compare, so each
+  configuration's count of checks is one below R9's; `signoff lock`
+  passes in the working checkout on the same files.
+- The port checks at reset entry drop each reset at one phase between two
+  edges and in one traffic state; other phases and states rest on the
+  RTL's gating.
 - The structure check reports nothing of the spares, so their
   configurations list no allowance for their tied inputs and open outputs
   (both kinds were tried and failed as matching no finding).
@@ -196,11 +236,12 @@ main items are:
   5,200 crossings (all present in R6); with whole straps the drop analysis
   joins them at their middles only and read 3.88% (run C10).
 - Three control mutants of the cluster survive sign-off's draw (17 of 20
-  caught against a bar of 14), in release 1.1 and in releases 1.2 and 1.3,
-  which share their RTL. A long
-  bench outside sign-off catches one (RB2, RB3), and partition properties,
+  caught against a bar of 14), in release 1.1, in releases 1.2 and 1.3,
+  which share their RTL, and in release 1.4. A long
+  bench outside sign-off catches one (RB2, RB3, RB4), and partition properties,
   proved on the RTL from any start state after reset, show that the other
-  two change no output (MP3, MP4). Mutant 104's property, undecided on
+  two change no output (MP3, MP4; release 1.4's partition RTL is release
+  1.2's, file for file). Mutant 104's property, undecided on
   release 1.1's RTL in run MP2, is proved with eleven lemmas on the relay's
   row pipe in 10 s. The step from each property to its mutant is an
   argument read from the RTL, sign-off does not count these answers, and
